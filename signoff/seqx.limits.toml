@@ -98,3 +98,16 @@ min = 32.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze from the starting utilization of 46%:
+# die 297.600 x 183.060 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 54479
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
