@@ -163,13 +163,14 @@ $(BENCH_BINARY): $(BENCH_DIR)/inputs.sha $(BENCH_CELLS)
 	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Each run of design.json, from the project's root, judged by its last line
+# before the simulator's closing report, whose lines begin with '- '
 .PHONY: bench
 bench: $(BENCH_BINARY)
 	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	| { while read -r run; do \
 	      name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	      $(BENCH_BINARY) $$run +period_ns=$(BENCH_PERIOD) $(VERILATOR_RUN) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
-	      last=$$(tail -n 1 $(BENCH_DIR)/$$name.log); \
+	      last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	      printf '%-28s %s\n' "$$name" "$$last"; \
 	      [ "$$last" = "BENCH PASS" ] || failed=1; \
 	    done; exit $${failed:-0}; }
