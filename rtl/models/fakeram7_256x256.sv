@@ -2,6 +2,14 @@
 // fakeram7_256x256.sv : simulation model of the 256x256 1RW macro
 // ----------------------------------------------------------------------------
 
+// Access counts
+// Every instance counts its reads and writes under its own path, so that a
+// testbench can measure macro activity without reaching into the design.
+package fakeram7_256x256_counts;
+  longint unsigned reads  [string];
+  longint unsigned writes [string];
+endpackage
+
 module fakeram7_256x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -36,5 +44,19 @@ module fakeram7_256x256 (
   end
 
   assign rd_out = read_valid ? read_word : ~read_word ^ {256{unknown}};
+
+  // Access counts
+  string path;
+
+  initial
+    path = $sformatf("%m");
+
+  always @(posedge clk)
+    if (ce_in === 1'b1) begin
+      if (we_in === 1'b1)
+        fakeram7_256x256_counts::writes[path]++;
+      else
+        fakeram7_256x256_counts::reads[path]++;
+    end
 
 endmodule

@@ -2,6 +2,14 @@
 // fakeregfile_128x64.sv : simulation model of the 128x64 1R1W macro
 // ----------------------------------------------------------------------------
 
+// Access counts
+// Every instance counts its reads and writes under its own path, so that a
+// testbench can measure macro activity without reaching into the design.
+package fakeregfile_128x64_counts;
+  longint unsigned reads  [string];
+  longint unsigned writes [string];
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -47,5 +55,19 @@ module fakeregfile_128x64 (
   end
 
   assign rdata_out = read_valid ? read_word : ~read_word ^ {64{unknown}};
+
+  // Access counts
+  string path;
+
+  initial
+    path = $sformatf("%m");
+
+  always @(posedge rclk)
+    if (ren_in === 1'b1)
+      fakeregfile_128x64_counts::reads[path]++;
+
+  always @(posedge wclk)
+    if (wen_in === 1'b1)
+      fakeregfile_128x64_counts::writes[path]++;
 
 endmodule
