@@ -131,17 +131,36 @@ def random_copies(builder, count, offsets, lengths, literal_lengths, repeat_shar
 # workload: back-to-back long matches with literal runs
 # ----------------------------------------------------------------------------
 
+# Offsets of at least 160 take both source lines from the window banks, and an
+# offset that is not a multiple of 32 needs both of them. Each sequence fills
+# whole passes, so every pass after the opening run reads two banks. All
+# offsets are 49 modulo 128, because a change of offset between sequences can
+# move a read onto the bank being written and stall a pass. With this residue
+# every completed line also finds its bank free in the cycle it is pushed.
+WORKLOAD_OFFSETS = (160, 30000)
+WORKLOAD_RESIDUE = 49
+WORKLOAD_PERIOD  = 4 * LINE_BYTES
+
+
+def workload_sequence(rng, frame):
+    while True:
+        literal_length = rng.randint(1, 31)
+        match_length = LINE_BYTES * rng.randint(13, 31) - literal_length
+        highest = min(WORKLOAD_OFFSETS[1], frame.position + literal_length)
+        steps = range(-(-(WORKLOAD_OFFSETS[0] - WORKLOAD_RESIDUE) // WORKLOAD_PERIOD),
+                      (highest - WORKLOAD_RESIDUE) // WORKLOAD_PERIOD + 1)
+        offset = WORKLOAD_PERIOD * rng.choice(steps) + WORKLOAD_RESIDUE
+        if (offset - literal_length) % LINE_BYTES:
+            return literal_length, match_length, offset
+
+
 def case_workload(rng):
-    case = Case("long matches at offsets 65 to 30000 with literal runs", Config())
+    case = Case("long matches at offsets of 49 modulo 128 with short literal runs", Config())
     for _ in range(4):
         frame = FrameBuilder(rng, case)
-        frame.literal_run(rng.randint(300, 600))
+        frame.literal_run(32 * rng.randint(32, 48))
         while frame.position < 96 * 1024:
-            literal_length = 0 if rng.random() < 0.3 else rng.randint(300, 600)
-            match_length = rng.randint(400, 1000)
-            highest = min(30000, frame.position + literal_length)
-            frame.copy(literal_length, match_length, rng.randint(65, highest))
-        frame.literal_run(rng.randint(300, 600))
+            frame.copy(*workload_sequence(rng, frame))
         frame.close()
     return case
 

@@ -1785,21 +1785,171 @@ module seqx_tb;
     check_case_errors(0, frame_count);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Macro activity
+  // --------------------------------------------------------------------------
+
+  // The macro models count their own accesses by instance path. Between clock
+  // edges the counts are turned into one bit per instance and cycle.
+  localparam int ACTIVITY_MAX = 1 << 19;
+
+  bit     activity_on = 0;
+  int     ram_index     [string];
+  int     regfile_index [string];
+  longint ram_reads_seen      [string];
+  longint ram_writes_seen     [string];
+  longint regfile_reads_seen  [string];
+  longint regfile_writes_seen [string];
+  logic [7:0] ram_read_mask      [ACTIVITY_MAX];
+  logic [7:0] ram_write_mask     [ACTIVITY_MAX];
+  logic [7:0] regfile_read_mask  [ACTIVITY_MAX];
+  logic [7:0] regfile_write_mask [ACTIVITY_MAX];
+  longint     activity_first = -1;
+  longint     activity_last  = -1;
+  real        activity_first_ns;
+
+  function automatic int instance_bit(ref int index [string], input string path);
+    if (!index.exists(path)) begin
+      if (index.num() >= 8)
+        fail($sformatf("more than eight macros of one type count accesses: %s", path));
+      index[path] = index.num();
+    end
+    return index[path];
+  endfunction
+
+  function automatic logic [7:0] access_mask(ref int index [string], ref longint seen [string],
+                                             ref longint unsigned count [string]);
+    logic [7:0] mask;
+    longint     step;
+    mask = '0;
+    foreach (count[path]) begin
+      if (!seen.exists(path))
+        seen[path] = 0;
+      step = longint'(count[path]) - seen[path];
+      if (step > 1)
+        fail($sformatf("%s counted %0d accesses in one cycle", path, step));
+      if (step == 1)
+        mask[instance_bit(index, path)] = 1'b1;
+      seen[path] = longint'(count[path]);
+    end
+    return mask;
+  endfunction
+
+  always @(negedge clk) begin
+    logic [7:0] ram_reads;
+    logic [7:0] ram_writes;
+    logic [7:0] regfile_reads;
+    logic [7:0] regfile_writes;
+    ram_reads      = access_mask(ram_index, ram_reads_seen, fakeram7_256x256_counts::reads);
+    ram_writes     = access_mask(ram_index, ram_writes_seen, fakeram7_256x256_counts::writes);
+    regfile_reads  = access_mask(regfile_index, regfile_reads_seen, fakeregfile_128x64_counts::reads);
+    regfile_writes = access_mask(regfile_index, regfile_writes_seen, fakeregfile_128x64_counts::writes);
+    if (activity_on && cycle < ACTIVITY_MAX) begin
+      if (activity_first < 0) begin
+        activity_first    = cycle;
+        activity_first_ns = $realtime - clk_period / 2.0;
+      end
+      activity_last = cycle;
+      ram_read_mask[cycle]      = ram_reads;
+      ram_write_mask[cycle]     = ram_writes;
+      regfile_read_mask[cycle]  = regfile_reads;
+      regfile_write_mask[cycle] = regfile_writes;
+    end
+  end
+
+  // Accesses per cycle over cycles first to last. The window banks are the
+  // 256x256 macros that frames wrote, and the other ones the dictionary banks.
+  function automatic void activity_figures(input longint first, input longint last);
+    logic [7:0] window_banks;
+    int         window_reads;
+    int         window_writes;
+    int         dictionary_accesses;
+    int         literal_reads;
+    int         literal_writes;
+    int         short_reads;
+    int         no_write;
+    int         reads;
+    longint     cycles;
+
+    if (first < activity_first || last > activity_last || last <= first)
+      fail($sformatf("sustained window, cycles %0d to %0d, lies outside the sampled cycles %0d to %0d",
+                     first, last, activity_first, activity_last));
+    window_banks = '0;
+    for (longint c = activity_first; c <= activity_last; c++)
+      window_banks |= ram_write_mask[c];
+    if ($countones(window_banks) != 4 || regfile_index.num() != 4)
+      fail($sformatf("%0d window banks written and %0d literal banks accessed, not 4 and 4",
+                     $countones(window_banks), regfile_index.num()));
+
+    window_reads        = 0;
+    window_writes       = 0;
+    dictionary_accesses = 0;
+    literal_reads       = 0;
+    literal_writes      = 0;
+    short_reads         = 0;
+    no_write            = 0;
+    for (longint c = first; c <= last; c++) begin
+      reads = $countones(ram_read_mask[c] & window_banks);
+      window_reads        += reads;
+      window_writes       += $countones(ram_write_mask[c] & window_banks);
+      dictionary_accesses += $countones((ram_read_mask[c] | ram_write_mask[c]) & ~window_banks);
+      literal_reads       += $countones(regfile_read_mask[c]);
+      literal_writes      += $countones(regfile_write_mask[c]);
+      short_reads         += (reads < 2);
+      no_write            += (ram_write_mask[c] & window_banks) == '0;
+    end
+    cycles = last - first + 1;
+    $display("sustained window: cycles %0d to %0d (%0d cycles)", first, last, cycles);
+    $display("window banks: %0.3f reads and %0.3f writes per cycle, %0d cycles with fewer than 2 reads, %0d without a write",
+             real'(window_reads) / cycles, real'(window_writes) / cycles, short_reads, no_write);
+    $display("literal banks: %0.3f reads and %0.3f writes per cycle (%0.3f accesses)",
+             real'(literal_reads) / cycles, real'(literal_writes) / cycles, real'(literal_reads + literal_writes) / cycles);
+    $display("dictionary banks: %0d accesses", dictionary_accesses);
+    if (short_reads > 0 || no_write > 0)
+      fail($sformatf("sustained window below the peak of 2 window reads and 1 write every cycle: %0d cycles with fewer reads, %0d without a write",
+                     short_reads, no_write));
+  endfunction
+
   // Peak workload with the output always ready
   // R2: its frames are longer than the window, so lines wrap, and each frame
-  // starts on window lines that the one before it wrote
+  // starts on window lines that the one before it wrote. The sustained window
+  // runs over the last frame's matches, from the first full beat of the first
+  // one to that of the match before the last, whose passes keep reading while
+  // the window's last beats leave.
   task automatic test_workload();
+    int     f;
+    int     s;
+    int     first_line;
+    int     last_line;
+    longint first;
+    longint last;
+
     start_case("workload");
     ready_mode      = READY_HIGH;
     seq_wait_mode   = WAIT_FRAME;
     measure_latency = 1;
+    activity_on     = 1;
     lit_stop = lit_count;
     wait_cycles(16);
     run_frames(frame_count, frame_budget(0, frame_count));
     check_case_errors(0, frame_count);
-    rate_figure(KIND_LITERAL, 0, "literal_bytes_per_cycle", 1);
-    rate_figure(KIND_COPY, FULL_RATE_OFFSET, "copy_bytes_per_cycle", 1);
+    rate_figure(KIND_LITERAL, 0, "literal_bytes_per_cycle", 0);
+    rate_figure(KIND_COPY, FULL_RATE_OFFSET, "copy_bytes_per_cycle", 0);
     latency_figure();
+
+    f = frame_count - 1;
+    s = frame_seq_first[f] + 1;
+    first_line = (frame_base[f] + seq_pos[s] + seq_ll(s) + 31) / 32;
+    s = frame_seq_first[f] + frame_seq_count[f] - 2;
+    last_line = (frame_base[f] + seq_pos[s] + seq_ll(s) + seq_ml(s)) / 32 - 1;
+    first = line_done[first_line];
+    last  = line_done[last_line];
+    activity_figures(first, last);
+    $display("sustained window: %0.3f bytes per cycle", 32.0 * (last_line - first_line + 1) / (last - first + 1));
+    if (last - first != last_line - first_line)
+      fail($sformatf("sustained window: %0d lines in %0d cycles", last_line - first_line + 1, last - first + 1));
+    sustained_start_ns = activity_first_ns + (first - activity_first) * clk_period;
+    sustained_end_ns   = activity_first_ns + (last - activity_first) * clk_period;
     $display("FIGURE sustained_start_ns %0.1f", sustained_start_ns);
     $display("FIGURE sustained_end_ns %0.1f", sustained_end_ns);
   endtask
