@@ -410,10 +410,13 @@ def test_vector_workload():
     engine, frames = load_vectors("workload")
     assert len(frames) >= 3 and engine.dictionary is None
     for frame in frames:
-        for sequence in frame.sequences:
-            assert sequence.literal_length == 0 or 300 <= sequence.literal_length <= 600
+        opening = frame.sequences[0]
+        assert opening.match_length == 0 and opening.literal_length % 32 == 0 and opening.literal_length >= 1024
+        for sequence in frame.sequences[1:]:
+            assert 1 <= sequence.literal_length <= 31 and (sequence.literal_length + sequence.match_length) % 32 == 0
         for position, offset, sequence, valid, _ in trace(engine, frame):
-            assert valid and 65 <= offset <= 30000 and 400 <= sequence.match_length <= 1000
+            assert valid and 160 <= offset <= 30000 and offset % 128 == 49 and sequence.match_length >= 385
+            assert (offset - sequence.literal_length) % 32 != 0
 
 
 def test_vector_offsets():
