@@ -387,7 +387,7 @@ module seqx #(
   logic [5:0]  p5_lit_length;
   logic [5:0]  p5_lit_count;
   logic [4:0]  p5_lit_lane;
-  logic        p5_lit_shift;
+  logic        p5_lit_single;
   logic        p5_lit_fetch;
   logic [5:0]  p5_match_length;
   logic        p5_match_zero;
@@ -455,7 +455,7 @@ module seqx #(
     .p5_lit_length        (p5_lit_length),
     .p5_lit_count         (p5_lit_count),
     .p5_lit_lane          (p5_lit_lane),
-    .p5_lit_shift         (p5_lit_shift),
+    .p5_lit_single        (p5_lit_single),
     .p5_lit_fetch         (p5_lit_fetch),
     .p5_match_length      (p5_match_length),
     .p5_match_zero        (p5_match_zero),
@@ -571,7 +571,7 @@ module seqx #(
     .p4_line         (p4_lit_line),
     .p5_valid        (p5_valid),
     .p5_fetch        (p5_lit_fetch),
-    .p5_shift        (p5_lit_shift),
+    .p5_single       (p5_lit_single),
     .p5_lit_lane     (p5_lit_lane),
     .p5_write_lane   (p5_write_lane),
     .lit_aligned     (lit_aligned),

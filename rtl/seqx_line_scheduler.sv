@@ -66,7 +66,7 @@ module seqx_line_scheduler (
   output logic [5:0]  p5_lit_length,
   output logic [5:0]  p5_lit_count,
   output logic [4:0]  p5_lit_lane,
-  output logic        p5_lit_shift,
+  output logic        p5_lit_single,
   output logic        p5_lit_fetch,
   output logic [5:0]  p5_match_length,
   output logic        p5_match_zero,
@@ -106,7 +106,7 @@ module seqx_line_scheduler (
   logic [14:0] write_position;
   logic [4:0]  literal_lane;
   logic        frame_error;
-  logic [1:0]  prefill_pending;
+  logic [1:0]  lines_held;
 
   logic        act_valid;
   logic [19:0] act_lit_length;
@@ -136,7 +136,9 @@ module seqx_line_scheduler (
 
   logic       lit_has;
   logic [5:0] lit_take;
+  logic       lit_line_done;
   logic       lit_cross;
+  logic       lit_absent;
   logic       lit_short;
   logic [5:0] lit_count;
   logic       lit_wait;
@@ -152,11 +154,17 @@ module seqx_line_scheduler (
   assign lit_take = (|act_lit_length[19:5]) ? 6'd32 : {1'b0, act_lit_length[4:0]};
 
   // Literal window reads and underrun
-  assign lane_sum  = {1'b0, literal_lane} + lit_take;
-  assign lit_cross = lit_has & lane_sum[5];
-  assign lit_short = lit_last_seen & ({7'd0, lit_take} > lit_available_bytes);
-  assign lit_count = lit_short ? lit_available_bytes[5:0] : lit_take;
-  assign lit_wait  = lit_has & ((prefill_pending != 2'd0) | (lit_cross & ~lit_line_available & ~lit_last_seen));
+  assign lane_sum      = {1'b0, literal_lane} + lit_take;
+  assign lit_line_done = lit_has & lane_sum[5];
+  assign lit_cross     = lit_line_done & (lane_sum[4:0] != 5'd0);
+  assign lit_short     = lit_last_seen & ({7'd0, lit_take} > lit_available_bytes);
+  assign lit_count     = lit_short ? lit_available_bytes[5:0] : lit_take;
+
+  // A pass waits only for the ring lines that it reads. Once the last beat is
+  // counted and every line fetched, a missing line holds no frame bytes, and
+  // the pass issues as an underrun.
+  assign lit_absent = lit_last_seen & ~lit_line_available;
+  assign lit_wait   = lit_has & ~lit_absent & ((lines_held == 2'd0) | (lit_cross & (lines_held != 2'd2)));
 
   // A match shares a pass with literals only when every source byte precedes the pass.
   assign match_has = |act_match_length;
@@ -191,7 +199,8 @@ module seqx_line_scheduler (
   logic issue_pass;
   logic issue_end;
   logic issue_skip;
-  logic issue_prefill;
+  logic issue_fetch;
+  logic fetch_room;
   logic issue;
   logic overrun;
   logic pass_error;
@@ -200,13 +209,15 @@ module seqx_line_scheduler (
   assign issue_pass    = act_valid & (lit_has | match_has) & ~lit_wait & credit_available & ~bank_full[bank];
   assign issue_end     = segment_empty & act_last & lit_last_seen & credit_available;
   assign issue_skip    = segment_empty & ~act_last;
-  assign issue_prefill = (prefill_pending != 2'd0) & (lit_line_available | lit_last_seen) & ~prefill_hold & ~issue_pass & ~issue_end;
-  assign issue         = issue_pass | issue_end | issue_prefill;
+  assign issue_fetch   = (lines_held != 2'd2) & lit_line_available & ~prefill_hold & ~issue_pass & ~issue_end;
+  assign issue         = issue_pass | issue_end | issue_fetch;
 
   assign overrun    = lit_available_bytes != 13'd0;
   assign pass_error = frame_error | act_error | (issue_pass & lit_short) | (issue_end & overrun);
 
-  assign lit_fetch      = lit_line_available & ((issue_pass & lit_cross) | issue_prefill);
+  // The aligner holds two ring lines, and a fetch fills it up behind the pointer.
+  assign fetch_room     = (lines_held != 2'd2) | lit_line_done;
+  assign lit_fetch      = lit_line_available & ((issue_pass & fetch_room) | issue_fetch);
   assign lit_consume    = issue_pass ? lit_count : 6'd0;
   assign lit_frame_done = issue_end;
 
@@ -292,7 +303,7 @@ module seqx_line_scheduler (
       write_position  <= '0;
       literal_lane    <= '0;
       frame_error     <= 1'b0;
-      prefill_pending <= 2'd2;
+      lines_held      <= 2'd0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (load[k]) begin
@@ -320,9 +331,11 @@ module seqx_line_scheduler (
       end
 
       if (literal_restart || issue_end) begin
-        prefill_pending <= 2'd2;
-      end else if (issue_prefill) begin
-        prefill_pending <= prefill_pending - 2'd1;
+        lines_held <= 2'd0;
+      end else if (issue_pass && lit_line_done && lines_held != 2'd0) begin
+        lines_held <= lit_fetch ? lines_held : lines_held - 2'd1;
+      end else if (lit_fetch) begin
+        lines_held <= lines_held + 2'd1;
       end
     end
   end
@@ -400,7 +413,7 @@ module seqx_line_scheduler (
   logic [5:0]  p4_lit_length;
   logic [5:0]  p4_lit_count;
   logic [4:0]  p4_lit_lane;
-  logic        p4_lit_shift;
+  logic        p4_lit_single;
   logic [5:0]  p4_match_length;
   logic        p4_match_zero;
   logic [4:0]  p4_offset;
@@ -413,7 +426,6 @@ module seqx_line_scheduler (
       p4_credit    <= 1'b0;
       p4_pass      <= 1'b0;
       p4_frame_end <= 1'b0;
-      p4_lit_shift <= 1'b0;
       p4_lit_fetch <= 1'b0;
       p4_kind0     <= KIND_NONE;
       p4_kind1     <= KIND_NONE;
@@ -426,7 +438,6 @@ module seqx_line_scheduler (
       p4_credit    <= issue_pass | issue_end;
       p4_pass      <= issue_pass;
       p4_frame_end <= issue_end;
-      p4_lit_shift <= (issue_pass & lit_cross) | issue_prefill;
       p4_lit_fetch <= lit_fetch;
       p4_kind0     <= issue_pass ? kind0 : KIND_NONE;
       p4_kind1     <= issue_pass ? kind1 : KIND_NONE;
@@ -445,6 +456,7 @@ module seqx_line_scheduler (
     p4_lit_length   <= issue_pass ? lit_take : 6'd0;
     p4_lit_count    <= issue_pass ? lit_count : 6'd0;
     p4_lit_lane     <= literal_lane;
+    p4_lit_single   <= lines_held == 2'd1;
     p4_lit_line     <= lit_read_line;
     p4_match_length <= issue_pass ? match_take : 6'd0;
     p4_match_zero   <= act_zero;
@@ -470,7 +482,6 @@ module seqx_line_scheduler (
       p5_credit    <= 1'b0;
       p5_pass      <= 1'b0;
       p5_frame_end <= 1'b0;
-      p5_lit_shift <= 1'b0;
       p5_lit_fetch <= 1'b0;
       p5_kind0     <= KIND_NONE;
       p5_kind1     <= KIND_NONE;
@@ -479,7 +490,6 @@ module seqx_line_scheduler (
       p5_credit    <= p4_credit;
       p5_pass      <= p4_pass;
       p5_frame_end <= p4_frame_end;
-      p5_lit_shift <= p4_lit_shift;
       p5_lit_fetch <= p4_lit_fetch;
       p5_kind0     <= p4_kind0;
       p5_kind1     <= p4_kind1;
@@ -494,6 +504,7 @@ module seqx_line_scheduler (
       p5_lit_length   <= p4_lit_length;
       p5_lit_count    <= p4_lit_count;
       p5_lit_lane     <= p4_lit_lane;
+      p5_lit_single   <= p4_lit_single;
       p5_match_length <= p4_match_length;
       p5_match_zero   <= p4_match_zero;
       p5_offset       <= p4_offset;

@@ -30,7 +30,7 @@ module seqx_literal_buffer (
   input  logic [6:0]       p4_line,
   input  logic             p5_valid,
   input  logic             p5_fetch,
-  input  logic             p5_shift,
+  input  logic             p5_single,
   input  logic [4:0]       p5_lit_lane,
   input  logic [4:0]       p5_write_lane,
   output logic [255:0]     lit_aligned,
@@ -245,6 +245,7 @@ module seqx_literal_buffer (
   logic [255:0] window1;
   logic [255:0] natural;
   logic         p6_shift;
+  logic         p6_single;
   logic [4:0]   p6_lit_lane;
   logic [4:0]   p6_rotate;
   logic         read_clk;
@@ -266,18 +267,21 @@ module seqx_literal_buffer (
     if (!rst_n) begin
       p6_shift <= 1'b0;
     end else begin
-      p6_shift <= p5_valid & p5_shift;
+      p6_shift <= p5_valid & p5_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
     if (p5_valid) begin
+      p6_single   <= p5_single;
       p6_lit_lane <= p5_lit_lane;
       p6_rotate   <= p5_write_lane - p5_lit_lane;
     end
   end
 
-  // P6 two-line window
+  // P6 two-line window. Every fetched line enters window1 and moves the older
+  // line into window0, so the pointer's line sits in window1 while the next
+  // line is still unread, and in window0 once it has arrived.
   seqx_clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (p6_shift),
@@ -292,7 +296,7 @@ module seqx_literal_buffer (
 
   logic [31:0] first_line_lanes;
 
-  assign first_line_lanes = 32'hFFFF_FFFF << p6_lit_lane;
+  assign first_line_lanes = p6_single ? 32'd0 : 32'hFFFF_FFFF << p6_lit_lane;
 
   for (genvar m = 0; m < 32; m++) begin : g_natural
     assign natural[8*m +: 8] = first_line_lanes[m] ? window0[8*m +: 8] : window1[8*m +: 8];
