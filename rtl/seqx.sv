@@ -101,6 +101,7 @@ module seqx #(
   logic [31:0] cfg_dict_rep2;
   logic [31:0] cfg_dict_rep3;
   logic        cfg_clear;
+  logic        cfg_request;
   logic [4:0]  core_status;
   logic [5:0]  core_errors;
   logic [31:0] core_frames;
@@ -127,6 +128,7 @@ module seqx #(
     .cfg_dict_rep2     (cfg_dict_rep2),
     .cfg_dict_rep3     (cfg_dict_rep3),
     .cfg_clear         (cfg_clear),
+    .cfg_request       (cfg_request),
     .core_status       (core_status),
     .core_errors       (core_errors),
     .core_frames       (core_frames),
@@ -256,8 +258,10 @@ module seqx #(
   logic [9:0]  dict_lines;
   // verilator lint_on UNUSEDSIGNAL
   logic        dict_load_active;
+  logic        load_offered;
 
   assign error_events   = {error_dict_missing, error_load, error_overrun, error_underrun, error_reach, error_offset};
+  assign load_offered   = dict_valid & ~dict_ready;
   assign pipeline_empty = intake_empty & scheduler_idle & window_empty & copy_idle & output_idle & literal_idle & dict_idle;
 
   seqx_control u_control (
@@ -270,6 +274,8 @@ module seqx #(
     .error_events        (error_events),
     .cfg_clear           (cfg_clear),
     .bist_request        (bist_request),
+    .load_offered        (load_offered),
+    .commit_request      (cfg_request),
     .pipeline_empty      (pipeline_empty),
     .first_waiting       (first_waiting),
     .load_active         (dict_load_active),

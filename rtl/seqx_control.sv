@@ -14,6 +14,8 @@ module seqx_control (
   input  logic        cfg_clear,
 
   input  logic        bist_request,
+  input  logic        load_offered,
+  input  logic        commit_request,
   input  logic        pipeline_empty,
   input  logic        first_waiting,
   input  logic        load_active,
@@ -121,7 +123,9 @@ module seqx_control (
     end
   end
 
-  assign frame_block  = bist_request;
+  // A load or commit waits only for the frames already started, because no
+  // new frame starts while it is offered.
+  assign frame_block  = bist_request | load_offered | commit_request;
   assign bist_stop    = stop | bist_granted;
   assign bist_release = bist_granted & ~bist_request;
 

@@ -24,6 +24,7 @@ module seqx_registers (
   output logic [31:0] cfg_dict_rep2,
   output logic [31:0] cfg_dict_rep3,
   output logic        cfg_clear,
+  output logic        cfg_request,
   input  logic [4:0]  core_status,
   input  logic [5:0]  core_errors,
   input  logic [31:0] core_frames,
@@ -260,6 +261,7 @@ module seqx_registers (
   );
 
   assign cfg_capture = cfg_req_sync && !cfg_ack && core_idle;
+  assign cfg_request = cfg_req_sync && !cfg_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
