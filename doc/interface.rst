@@ -48,7 +48,8 @@ Sequences enter on the west edge with a budget of 400 ps in and out, on
 Port               Dir  Width  Meaning
 =================  ===  =====  ===========================================================
 ``seq_valid``      in   1      a sequence is offered
-``seq_ready``      out  1      the engine accepts a sequence
+``seq_ready``      out  1      the engine accepts a sequence (low to first sequences while
+                               a dictionary line or a commit waits, or BIST is requested)
 ``seq_data``       in   72     the sequence word below
 ``seq_last``       in   1      last sequence of its frame
 ``seq_dict``       in   1      the frame uses the dictionary (read on the frame's first
@@ -136,6 +137,14 @@ takes effect with the next load.
 for BIST, and either a load is in progress, or no frame runs, no first
 sequence waits in the intake's skid register or is accepted in that cycle, and
 no BIST request is present.
+
+While a line is offered and not accepted, ``seq_ready`` is low to first
+sequences from the next cycle on, so no further frame starts. Let T be the
+cycle in which the ``m_axis_tlast`` beat is transferred of the last frame
+whose first sequence was accepted by the first cycle of the offer.
+``dict_ready`` is then high in cycle T + 2, and the first line is accepted
+in that cycle. With no frame started, ``dict_ready`` rises two cycles after
+the offer begins.
 
 2.5 Output stream
 ~~~~~~~~~~~~~~~~~
@@ -276,6 +285,13 @@ A commit takes the register values when its request starts and carries them
 to the core, which takes the set only while idle, with no frame running, no
 first sequence waiting and no dictionary load in progress. A running frame
 keeps the set that it latched when its first sequence left the skid register.
+The request reaches the core one ``apb_pclk`` cycle after the COMMIT write
+and two or three ``clk`` cycles later. From the next cycle on ``seq_ready`` is
+low to first sequences until the set is taken. With T the cycle in which the
+``m_axis_tlast`` beat is transferred of the last frame whose first sequence
+was accepted by the cycle in which the request reached the core, the core
+takes the set in cycle T + 1 and holds it from T + 2. COMMIT bit 0 clears
+about three ``apb_pclk`` cycles later, when the acknowledge has crossed back.
 A commit also starts by itself after ``apb_presetn`` (with the defaults) and
 after ``rst_n`` (with the current registers). COMMIT therefore reads 0x1
 after ``apb_presetn`` until the default commit completes, and 0x2 after it.
@@ -420,7 +436,8 @@ Reset               Outputs in reset     After the reset ends
 ``apb_presetn``     ``apb_pready``,      ``apb_pready`` rises at the end of the first
                     ``apb_prdata``,      cycle. The first access then completes normally
                     ``apb_pslverr``      and reads the reset values. The default commit
-                    low                  runs as soon as the core is idle.
+                    low                  runs once the frames already started have
+                                         finished (section 3.2).
 ``trst_n``          ``tdo`` low          The TAP is in Test-Logic-Reset with IDCODE in
                                          its instruction register, and leaves it on the
                                          first ``tck`` edge with ``tms`` low.
@@ -473,14 +490,18 @@ Read and write of one dictionary bank  Cannot occur, because dictionary lines ar
                                        no frame runs.
 Read and write of one literal line     The line is read only in a cycle after its write. ``lit_ready``
                                        is low while no line is free.
-Dictionary load during a frame         ``dict_ready`` is low while the frame runs. The line waits, and
-                                       the load starts after the frame's ``m_axis_tlast`` beat.
+Dictionary load during a frame         ``dict_ready`` is low while the frame runs, and ``seq_ready`` is
+                                       low to first sequences while the line waits. The load starts
+                                       in cycle T + 2 after the ``m_axis_tlast`` beat of the last
+                                       frame already started (section 2.4), even when further frames
+                                       are offered without a gap.
 Frame start during a load              The first sequence is accepted into the skid register and held
                                        there until ``dict_last`` is accepted. The frame uses the new
                                        dictionary if the load succeeded.
 First sequence and first dictionary    Both are accepted. The load goes first and the frame waits in
 line in the same cycle                 the skid register until ``dict_last``.
-Load while a first sequence waits      ``dict_ready`` is low until that frame's ``m_axis_tlast`` beat.
+Load while a first sequence waits      ``dict_ready`` is low until that frame's ``m_axis_tlast`` beat,
+                                       and rises two cycles after it.
 APB write during a frame               The register changes at once and reads back. The core is not
                                        affected until a later commit.
 APB write during a commit              The commit carries the values taken at its start. COMMIT bit 1
@@ -489,6 +510,11 @@ COMMIT write during a commit           A second commit follows the first one.
 Commit and frame start together        The core takes a set only while no first sequence waits, so a
                                        set taken at the edge that accepts a first sequence applies to
                                        that frame, and a later set to the next frame.
+Commit during a frame                  First sequences wait at the port while the request is in the
+                                       core. The frames already started finish, and the set is taken
+                                       in cycle T + 1 after the last one's ``m_axis_tlast`` beat
+                                       (section 3.2). The automatic commit after ``apb_presetn``
+                                       alone behaves the same way.
 Status read while counters change      The read returns one snapshot. Reads of several registers are
                                        coherent when SNAPSHOT_COUNT reads the same before and after.
 BIST requested during a frame          The frame and a load in progress finish first, with their

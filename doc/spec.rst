@@ -276,16 +276,24 @@ bank b holds bytes 8b to 8b + 7 of each line. A beat accepted in cycle t is
 written into the banks from a staging register in cycle t + 1, and the line
 and byte counts that P3 reads include it from cycle t + 2.
 
-The aligner keeps a two-line window W of ring lines A and A + 1 at P6, and a
-read register R. A pass whose literal piece crosses into line A + 1 asks for
-line A + 2 in P3. The line is read in P4, lands in R at the end of P5, and W
-shifts at the end of P6. Such a pass is issued only once line A + 2 or the
-frame's last beat has been counted. Before a frame's first literal pass, P3
-fills W with two reads while the sequence is still in P0 to P2. For a sequence
-accepted in cycle 0 these reads are issued in cycles 1 and 2, which needs the
-frame's first literal beat accepted by cycle -1 and its second, if the frame
-has one, by cycle 0. Output lane i of a pass takes lane (i + lp - wp) mod 32
-of W, where lp is the literal pointer.
+The aligner keeps a two-line window W at P6 (registers window0 and window1)
+and a read register R. A fetch reads the next ring line of the frame in P4,
+the line lands in R at the end of P5, and at the end of P6 it enters window1
+while window1 moves into window0. P3 counts the lines that W holds from the
+line of the literal pointer lp on. With two, that line is in window0 and the
+next one in window1. With one, it is in window1. A pass whose literal piece
+ends at lane 31 or beyond moves the pointer to the next line and lowers the
+count by one. P3 fetches whenever the count is below two and a line of the
+frame has been counted, together with a pass or as an entry of its own.
+
+A literal pass waits only for the lines that it reads, which are the pointer's
+line and, when its piece goes past lane 31, the next one. A pass that ends
+exactly at lane 31 therefore never waits for a later beat. Once the frame's
+last beat is counted and every line fetched, a pass waits for nothing, and
+bytes beyond the frame's last are an underrun. A beat accepted in cycle t is
+fetched in cycle t + 2 at the earliest, so a sequence accepted in cycle 0
+reads in its first pass, issued in cycle 3, every literal beat accepted by
+cycle 0. Output lane i of a pass takes lane (i + lp - wp) mod 32 of W.
 
 4.4 Copy path
 ~~~~~~~~~~~~~
@@ -339,11 +347,12 @@ Credits for full rate           5
 ==============================  ==========
 
 The latency is counted from the cycle in which a sequence is accepted to the
-cycle in which the beat holding its first byte is transferred. It is given for
-a sequence accepted while the engine is idle, with ``m_axis_tready`` high, no
-bank conflict and no literal pass waiting for a beat (section 4.3). For a
-frame's first sequence the last condition needs the frame's first literal beat
-accepted at least one cycle before the sequence. The cases are listed below.
+cycle in which the beat holding its first byte is transferred. It is at most
+10 cycles without bank conflict or backpressure. The cases below are for a
+sequence accepted while the engine is idle. Its literals are read from the
+literal buffer, so the bytes that its first pass takes must have been accepted
+by its own acceptance cycle (section 4.3). A first pass whose literal piece
+reaches into a line that has not yet arrived waits for that line.
 
 =======  ===============  ==========  ====================================================
 Latency  First byte (P6)  Line to P7  Case
@@ -351,7 +360,8 @@ Latency  First byte (P6)  Line to P7  Case
 8        6                7           line completed by the sequence's first pass (literal
                                       run, copy at or above the span, sequence closing a
                                       line)
-8        6                7           frame's last sequence, line closed by its last pass
+9        6                8           frame's last sequence, line closed by the frame end
+                                      after its last pass
 9        6                8           line completed by the second pass (copy below the
                                       span)
 10       6                9 (early)   short sequences sharing a line (eleven of LL = 0,
@@ -518,6 +528,13 @@ The two cannot overlap. The first sequence of a frame is held in the P0 skid
 register while a load is in progress, and the first beat of a new load is not
 accepted while a first sequence waits in P0. A frame therefore sees either the
 whole new dictionary or the old state.
+
+While a load is offered and not yet accepted (``dict_valid`` high,
+``dict_ready`` low), and while a configuration commit waits in the core,
+``seq_ready`` is low to first sequences, as during a BIST request. The frames
+already started then finish and the load or commit goes next, so neither can
+be kept waiting by frames that follow each other without a gap. The bound is
+given in SEQX Ports and Registers, section 6.
 
 ---------------------------------
 6. Clocks, resets, modes and test
@@ -891,14 +908,22 @@ Ports                                  Budget  Internal share
 ``seq_*``, ``lit_*`` inputs            400 ps  545 ps to the register
 ``seq_ready``, ``lit_ready``           400 ps  500 ps from the flop
 ``dict_*`` inputs, ``m_axis_tready``   500 ps  445 ps to the register
+``m_axis_tready`` to clock gates       500 ps  420 ps to the gate enable
 ``dict_ready``, ``m_axis_*`` outputs   500 ps  400 ps from the flop
 ``apb_*``                              4 ns    5.9 ns of the 10 ns period
-``tms``, ``tdi``, ``tdo``              5 ns    14.9 ns of the 20 ns period
+``tms``, ``tdi``                       5 ns    14.9 ns of the 20 ns period
+``tdo``                                5 ns    4.9 ns from the falling edge
 =====================================  ======  ===========================
 
-``m_axis_tready`` reaches only the stream register's clock gate and valid
-flop, the buffer pointers and the credit counter, so that its 445 ps do not
-have to reach the data inputs of the 290 flops of the stream register.
+``m_axis_tready`` reaches the stream register's valid flop, the buffer
+pointers and the credit counter, and the enables of nine clock gates, the
+stream register's and those of the eight output buffer entries. It never
+reaches the data inputs of the 290 flops of the stream register. An entry's
+enable is four gate levels from the port (stream free, bypass, push and the
+entry select), and the gate's enable setup at SS is about 50 ps against 25 ps
+for a flop (kit Liberty, ``ICGx1_ASAP7_75t_L``), which leaves 420 ps for
+those paths. ``tdo`` is launched on the falling edge of ``tck``, so it has
+half the period, 10 ns less its 5 ns budget and the launching flop.
 
 9.4 Exceptions
 ~~~~~~~~~~~~~~
