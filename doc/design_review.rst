@@ -158,3 +158,45 @@ Replication span set to 8                                    1
 Literal counts one cycle behind the port, and only started   4.3, 6.6
 frames' literals accepted during a BIST request
 ===========================================================  =============
+
+----------------
+4. Second review
+----------------
+
+The changes of section 3 were then worked through against the requirements
+in the same way, with the RTL opened to confirm each case. The faults that
+could be shown are kept below.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+A1    Idle engine, literal beats of 32    serious    A pass waits only for the ring      ``latency``             fixed, case not yet in
+      and 32 bytes before the sequence               lines that it reads, and a pass                             the testbench
+      and a last beat of 8 bytes 20                  ending at lane 31 reads one. A
+      cycles after it. Sequence 1 (LL =              line that is not yet counted is
+      32, ML = 0) counted as crossing                fetched later as an entry of its
+      and waited for the third beat, so              own, so only a later pass that
+      its first byte left after 27                   reads it waits (specification
+      cycles. A first sequence of LL = 5             4.3). The latency conditions are
+      waited for the second beat.                    those of the requirement.
+A2    One-sequence frames offered every   moderate   An offered load or a commit         ``interlock``           fixed, case not yet in
+      cycle kept a frame running in                  request in the core holds new                               the testbench
+      every cycle, so a dictionary load              first sequences at the port, so
+      and a commit, the automatic one                the started frames finish and the
+      after ``apb_presetn`` included,                load or commit follows two cycles
+      never went.                                    after the last ``m_axis_tlast``
+                                                     beat (specification 5.5).
+A3    The latency table gave 8 cycles     minor      The frame end closes the line one   ``latency``             fixed in the
+      for a frame's last sequence, but               cycle after the last pass, so the                           specification
+      its line is closed by the frame                row reads 9 (specification 4.5).
+      end one slot later, which gives 9.
+A4    ``m_axis_tready`` also drives the   minor      The budget table gives 420 ps to    timing check of the     fixed in the
+      enables of the eight output                    the gate enables, four gate levels  constraints             specification
+      buffer clock gates, whose setup is             from the port (specification
+      about 50 ps, so the stated 445 ps              9.3).
+      share was too large there.
+A5    ``tdo`` is launched on the falling  minor      The table gives 4.9 ns from the     timing check of the     fixed in the
+      edge of ``tck``, so it has about               falling edge (specification 9.3).   constraints             specification
+      4.9 ns of the 20 ns period, not
+      the 14.9 ns stated.
+====  ==================================  =========  ==================================  ======================  ========================
