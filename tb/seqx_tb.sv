@@ -252,6 +252,12 @@ module seqx_tb;
   longint  seq_accept_cycle [SEQ_MAX];
   bit      seq_idle         [SEQ_MAX];
   bit      seq_wait         [SEQ_MAX];
+  int      seq_latency      [SEQ_MAX];
+
+  // Cycle from which the drivers may offer an entry, for directed timing
+  longint  seq_release      [SEQ_MAX];
+  longint  lit_release      [LIT_MAX];
+  longint  lit_accept_cycle [LIT_MAX];
 
   // Per frame
   int         frame_count = 0;
@@ -370,6 +376,7 @@ module seqx_tb;
   // Ready outputs must stay low while the bench holds the engine off them
   bit     hold_inputs_closed = 0;
   longint dict_first_accept = -1;
+  longint dict_offer_first  = -1;
   longint seq_first_accept  = -1;
 
   // ==========================================================================
@@ -971,8 +978,15 @@ module seqx_tb;
       line_segment[i] = -1;
       line_done[i]    = -1;
     end
-    for (int i = 0; i < SEQ_MAX; i++)
+    for (int i = 0; i < SEQ_MAX; i++) begin
       seq_accept_cycle[i] = -1;
+      seq_latency[i]      = -1;
+      seq_release[i]      = 0;
+    end
+    for (int i = 0; i < LIT_MAX; i++) begin
+      lit_accept_cycle[i] = -1;
+      lit_release[i]      = 0;
+    end
     for (int i = 0; i < FRAME_MAX; i++) begin
       frame_first_beat[i] = -1;
       frame_last_beat[i]  = -1;
@@ -1134,6 +1148,7 @@ module seqx_tb;
           fail($sformatf("frame %0d: a byte of sequence %0d left before the sequence was accepted", f, lat_seq));
         if (measure_latency && seq_idle[lat_seq]) begin
           latency = int'(cycle - seq_accept_cycle[lat_seq]);
+          seq_latency[lat_seq] = latency;
           latency_count++;
           if (verbose)
             $display("latency %0d: frame %0d sequence %0d (LL %0d ML %0d offset %0d) at position %0d", latency, f,
@@ -1190,8 +1205,12 @@ module seqx_tb;
       last_accepted = seq_next;
       seq_next++;
     end
-    if (lit_valid && lit_ready === 1'b1)
+    if (lit_valid && lit_ready === 1'b1) begin
+      lit_accept_cycle[lit_next] = cycle;
       lit_next++;
+    end
+    if (dict_valid && dict_offer_first < 0)
+      dict_offer_first = cycle;
     if (dict_valid && dict_ready === 1'b1) begin
       if (dict_first_accept < 0)
         dict_first_accept = cycle;
@@ -1229,7 +1248,7 @@ module seqx_tb;
     end
 
     if (!seq_valid || seq_ready === 1'b1) begin
-      if (seq_next < seq_stop && !gap(RNG_SEQ, seq_gap_pct) && sequence_may_go(seq_next)) begin
+      if (seq_next < seq_stop && cycle >= seq_release[seq_next] && !gap(RNG_SEQ, seq_gap_pct) && sequence_may_go(seq_next)) begin
         seq_offer <= 1'b1;
         seq_data  <= seq_word[seq_next][71:0];
         seq_last  <= seq_word[seq_next][72];
@@ -1240,7 +1259,7 @@ module seqx_tb;
     end
 
     if (!lit_valid || lit_ready === 1'b1) begin
-      if (lit_next < lit_stop && !gap(RNG_LIT, lit_gap_pct)) begin
+      if (lit_next < lit_stop && cycle >= lit_release[lit_next] && !gap(RNG_LIT, lit_gap_pct)) begin
         lit_offer <= 1'b1;
         lit_data  <= lit_word[lit_next][255:0];
         lit_bytes <= lit_word[lit_next][261:256];
@@ -2255,7 +2274,90 @@ module seqx_tb;
     seq_wait_mode = WAIT_EVERY;
     lit_stop = lit_count;
     run_frames(frame_count, 4 * frame_budget(first, frame_count));
+
+    // Slow literal beats: two of 32 bytes before the first sequence and the
+    // last one 20 cycles after it, then a second beat that comes late
+    seq_wait_mode = WAIT_NONE;
+    gen_begin();
+    gen_sequence(32, 0, 32'd0);
+    gen_sequence(40, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 2, 20, 0, "LL 32 with its last beat in cycle 20");
+
+    gen_begin();
+    gen_sequence(5, 0, 32'd0);
+    gen_sequence(50, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -1, 1, 20, 0, "LL 5 with the second beat in cycle 20");
+
+    // A frame's last sequence, alone and after an idle wait
+    gen_begin();
+    gen_sequence(20, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 1, 0, 0, "LL 20 alone in its frame");
+    check_last_sequence(f);
+
+    gen_begin();
+    gen_sequence(40, 0, 32'd0);
+    gen_sequence(12, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 2, 0, 40, "LL 40, then LL 12 last in cycle 40");
+    check_last_sequence(f);
     latency_figure();
+  endtask
+
+  localparam int LAST_SEQUENCE_LATENCY = 9;
+
+  // Offer frame f on a fixed schedule around cycle 0, in which its first
+  // sequence must be accepted. Its literal beats follow each other from cycle
+  // first_beat, except that beat late_beat and those after it wait for cycle
+  // late_cycle. With last_cycle above 0 the last sequence waits for that cycle.
+  task automatic timed_frame(input int f, input int first_beat, input int late_beat, input int late_cycle,
+                             input int last_cycle, input string name);
+    longint zero;
+    longint expected;
+    int     first_seq;
+    int     last_seq;
+    int     beat;
+
+    first_seq = frame_seq_first[f];
+    last_seq  = first_seq + frame_seq_count[f] - 1;
+    beat      = frame_lit_first[f];
+    wait_frames(f, frame_budget(0, f));
+    while (idle_cycles < 8)
+      @(posedge clk);
+    zero = cycle + 8;
+    for (int b = 0; b < frame_lit_count[f]; b++)
+      lit_release[beat + b] = zero + ((b < late_beat) ? first_beat : late_cycle) - 1;
+    seq_release[first_seq] = zero - 1;
+    if (last_cycle > 0)
+      seq_release[last_seq] = zero + last_cycle - 1;
+    issue_frames(f + 1);
+    wait_frames(f + 1, 1000);
+
+    // The schedule must have held, or the case measured something else
+    for (int b = 0; b < frame_lit_count[f]; b++) begin
+      expected = zero + ((b < late_beat) ? first_beat + b : late_cycle + b - late_beat);
+      if (lit_accept_cycle[beat + b] != expected)
+        fail($sformatf("%s: literal beat %0d accepted in cycle %0d, not %0d", name, b, lit_accept_cycle[beat + b] - zero,
+                       expected - zero));
+    end
+    if (seq_accept_cycle[first_seq] != zero || (last_cycle > 0 && seq_accept_cycle[last_seq] != zero + last_cycle))
+      fail($sformatf("%s: first and last sequences accepted in cycles %0d and %0d", name, seq_accept_cycle[first_seq] - zero,
+                     seq_accept_cycle[last_seq] - zero));
+    if (seq_latency[first_seq] < 0 || seq_latency[first_seq] > LATENCY_LIMIT)
+      fail($sformatf("%s: latency %0d cycles", name, seq_latency[first_seq]));
+    $display("latency %0d: %s", seq_latency[first_seq], name);
+  endtask
+
+  // The specification's latency for a frame's last sequence, whose line the
+  // frame end closes
+  task automatic check_last_sequence(input int f);
+    int s;
+    s = frame_seq_first[f] + frame_seq_count[f] - 1;
+    if (seq_latency[s] < 0 || seq_latency[s] > LAST_SEQUENCE_LATENCY)
+      fail($sformatf("frame %0d: its last sequence had latency %0d, above %0d", f, seq_latency[s], LAST_SEQUENCE_LATENCY));
+    $display("latency %0d: last sequence of frame %0d (LL %0d)", seq_latency[s], f, seq_ll(s));
   endtask
 
   // A second pass over earlier frames, with the same expectations
