@@ -2080,20 +2080,23 @@ module seqx_tb;
     long_gaps   = 0;
     ready_mode  = READY_FIXED;
     ready_fixed = 1'b0;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 8; i++) begin
       issue_frames(queued + i + 1);
       while (seq_next < seq_stop)
         @(posedge clk);
       wait_cycles(30);
       check_status_bit(STATUS_RUNNING, 1'b1, $sformatf("with %0d frames held at the output", i + 1));
-
-      // The core takes no set while the held frames run
-      if (i == 7) begin
-        write_register(REG_COMMIT, 32'h1);
-        wait_cycles(200);
-        expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with eight frames held at the output");
-      end
     end
+
+    // The core takes no set while the held frames run, and the last two
+    // frames wait at the port once the request has reached the core
+    write_register(REG_COMMIT, 32'h1);
+    wait_cycles(apb_cycles(1) + 4);
+    issue_frames(queued + 10);
+    wait_cycles(200);
+    expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with eight frames held at the output");
+    if (seq_next != frame_seq_first[queued + 8])
+      fail($sformatf("%0d of the ten frames started while a commit waited behind eight", seq_next - frame_seq_first[queued]));
     ready_fixed = 1'b1;
     wait_frames(frame_count, 2000);
     commit(1'b0, 1'b1);
@@ -3028,10 +3031,15 @@ module seqx_tb;
     int          b;
     int          c;
     int          d;
+    int          e;
     int          f;
     int          first;
+    int          counted;
+    int          last;
     int          lines;
     longint      load_done;
+    longint      offered;
+    longint      requested;
     logic [31:0] data;
 
     start_case("smoke");
@@ -3167,6 +3175,148 @@ module seqx_tb;
     restart_at_frame(first);
     run_frames(frame_count, frame_budget(first, frame_count));
     check_case_errors(first, frame_count);
+
+    // Case 6: a load, a commit and the commit after apb_presetn alone, each
+    // requested while one-sequence frames are offered in every cycle
+    counted = first;
+    first = frame_count;
+    // Each hand-over to the work process is a step of the same time slot, so
+    // the generation lets a clock edge pass now and then
+    for (int i = 0; i < 800; i++) begin
+      gen_begin();
+      gen_sequence(32, 0, 32'd0);
+      gen_end(1'b0, 1'b1, f);
+      if (i % 32 == 31)
+        @(posedge clk);
+    end
+    seq_wait_mode = WAIT_NONE;
+    issue_frames(frame_count);
+
+    wait_frames(first + 40, 2000);
+    gen_dictionary(8, e);
+    dict_offer_first  = -1;
+    dict_first_accept = -1;
+    dict_next = e;
+    dict_stop = e + 8;
+    if (seq_next >= seq_stop)
+      fail("the frames ran out before the dictionary load");
+    for (int limit = 0; dict_first_accept < 0; limit++) begin
+      @(posedge clk);
+      if (limit == 2000)
+        fail($sformatf("the dictionary load waited 2000 cycles while frames kept starting, %0d of them", seq_next - frame_seq_first[first]));
+    end
+    offered = dict_offer_first;
+    last = last_started(first, offered);
+    check_no_start(first, offered, dict_first_accept - 1, "the first dictionary line");
+    check_interlock_bound("dictionary load", offered, last, dict_first_accept, 2);
+    wait_dictionary(2000);
+    dict_first = e;
+
+    wait_frames(chk_frame + 40, 2000);
+    write_register(REG_COMMIT, 32'h1);
+    requested = cycle;
+    check_commit_bound(first, requested, apb_cycles(1) + 4, "COMMIT write", 32'h2);
+
+    // The request rises once the APB side's reset synchronizer lets go, so it
+    // may reach the core up to four apb_pclk cycles after the pin
+    wait_frames(chk_frame + 40, 2000);
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    requested = cycle;
+    check_commit_bound(first, requested, apb_cycles(4) + 4, "apb_presetn", 32'h2);
+    cfg_enable = 0;
+    cfg_length = 0;
+    cfg_rep = '{32'd1, 32'd4, 32'd8};
+
+    wait_frames(frame_count, frame_budget(first, frame_count));
+    check_case_errors(counted, frame_count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Load and commit bounds
+  // --------------------------------------------------------------------------
+
+  localparam real APB_PERIOD_NS = 10.0;
+
+  function automatic int apb_cycles(input int count);
+    return int'($ceil(count * APB_PERIOD_NS / clk_period));
+  endfunction
+
+  // Frame g started in the cycle that accepted its first sequence
+  function automatic longint frame_start(input int g);
+    return seq_accept_cycle[frame_seq_first[g]];
+  endfunction
+
+  function automatic int last_started(input int first, input longint by_cycle);
+    int last;
+    last = -1;
+    for (int g = first; g < frame_count && frame_start(g) >= 0; g++)
+      if (frame_start(g) <= by_cycle)
+        last = g;
+    if (last < 0)
+      fail($sformatf("no frame started by cycle %0d", by_cycle));
+    return last;
+  endfunction
+
+  task automatic check_no_start(input int first, input longint after, input longint through, input string what);
+    for (int g = first; g < frame_count; g++)
+      if (frame_start(g) > after && frame_start(g) <= through)
+        fail($sformatf("frame %0d started in cycle %0d, while %s waited from cycle %0d to %0d", g, frame_start(g), what,
+                       after, through));
+  endtask
+
+  task automatic check_interlock_bound(input string what, input longint requested, input int last, input longint done,
+                                       input int after_tlast);
+    longint tlast;
+    tlast = frame_last_beat[last];
+    if (tlast < 0 || done > tlast + after_tlast)
+      fail($sformatf("%s requested in cycle %0d went in cycle %0d, after the bound of cycle %0d (tlast of frame %0d + %0d)",
+                     what, requested, done, tlast + after_tlast, last, after_tlast));
+    $display("interlock: %s requested in cycle %0d, went in cycle %0d, %0d cycles; the bound is tlast + %0d = cycle %0d",
+             what, requested, done, done - requested, after_tlast, tlast + after_tlast);
+  endtask
+
+  // A commit requested mid-stream: the frames started by the time the core
+  // sees the request finish, no frame starts until the set is taken in the
+  // cycle after the last one's tlast beat, and COMMIT bit 0 has cleared four
+  // apb_pclk cycles later. The core sees the request at most delay cycles
+  // after written (one apb_pclk cycle and three clk cycles after a write).
+  task automatic check_commit_bound(input int first, input longint written, input int delay, input string what,
+                                    input logic [31:0] expected);
+    longint      reached;
+    longint      tlast;
+    longint      resumed;
+    int          last;
+    logic [31:0] data;
+
+    if (seq_next >= seq_stop)
+      fail($sformatf("the frames ran out before the commit after %s", what));
+    reached = written + delay;
+    while (cycle <= reached)
+      @(posedge clk);
+    last = last_started(first, reached);
+    wait_frames(last + 1, 2000);
+    tlast = frame_last_beat[last];
+    resumed = -1;
+    while (resumed < 0 && cycle < tlast + 2000) begin
+      @(posedge clk);
+      if (last + 1 < frame_count && frame_start(last + 1) >= 0)
+        resumed = frame_start(last + 1);
+    end
+    if (resumed < 0)
+      fail($sformatf("no frame started within 2000 cycles of the commit after %s", what));
+    check_no_start(first, reached, tlast + 1, {"the commit after ", what});
+    while (cycle < tlast + 1 + apb_cycles(4))
+      @(posedge clk);
+    read_register(REG_COMMIT, data);
+    if (data !== expected)
+      fail($sformatf("COMMIT reads %08h four apb_pclk cycles after the set was due in cycle %0d, after %s", data, tlast + 1, what));
+    $display("interlock: commit after %s in cycle %0d, set due in cycle %0d (tlast of frame %0d + 1), %0d cycles later, next frame in cycle %0d",
+             what, written, tlast + 1, last, tlast + 1 - written, resumed);
   endtask
 
   int near_offsets [8] = '{128, 256, 129, 127, 160, 96, 132, 384};
