@@ -1876,6 +1876,15 @@ module seqx_tb;
     end
   end
 
+  function automatic int window_cycles(ref logic [7:0] mask [ACTIVITY_MAX], input int index, input longint first,
+                                       input longint last);
+    int count;
+    count = 0;
+    for (longint c = first; c <= last; c++)
+      count += mask[c][index];
+    return count;
+  endfunction
+
   // Accesses per cycle over cycles first to last. The window banks are the
   // 256x256 macros that frames wrote, and the other ones the dictionary banks.
   function automatic void activity_figures(input longint first, input longint last);
@@ -1924,6 +1933,15 @@ module seqx_tb;
     $display("literal banks: %0.3f reads and %0.3f writes per cycle (%0.3f accesses)",
              real'(literal_reads) / cycles, real'(literal_writes) / cycles, real'(literal_reads + literal_writes) / cycles);
     $display("dictionary banks: %0d accesses", dictionary_accesses);
+    foreach (ram_index[path])
+      if (window_banks[ram_index[path]])
+        $display("  %s: %0.3f reads and %0.3f writes per cycle", path,
+                 real'(window_cycles(ram_read_mask, ram_index[path], first, last)) / cycles,
+                 real'(window_cycles(ram_write_mask, ram_index[path], first, last)) / cycles);
+    foreach (regfile_index[path])
+      $display("  %s: %0.3f reads and %0.3f writes per cycle", path,
+               real'(window_cycles(regfile_read_mask, regfile_index[path], first, last)) / cycles,
+               real'(window_cycles(regfile_write_mask, regfile_index[path], first, last)) / cycles);
     if (short_reads > 0 || no_write > 0)
       fail($sformatf("sustained window below the peak of 2 window reads and 1 write every cycle: %0d cycles with fewer reads, %0d without a write",
                      short_reads, no_write));
