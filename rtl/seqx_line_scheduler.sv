@@ -139,6 +139,9 @@ module seqx_line_scheduler (
   logic       lit_line_done;
   logic       lit_cross;
   logic       lit_absent;
+  logic       lit_cut;
+  logic [5:0] lit_room;
+  logic [5:0] lit_piece;
   logic       lit_short;
   logic [5:0] lit_count;
   logic       lit_wait;
@@ -146,6 +149,7 @@ module seqx_line_scheduler (
   logic [5:0] match_cap;
   logic [5:0] match_take;
   logic [5:0] pass_length;
+  logic [5:0] pass_full;
   logic [5:0] lane_sum;
   logic       completes;
   logic [1:0] bank;
@@ -156,22 +160,28 @@ module seqx_line_scheduler (
   // Literal window reads and underrun
   assign lane_sum      = {1'b0, literal_lane} + lit_take;
   assign lit_line_done = lit_has & lane_sum[5];
-  assign lit_cross     = lit_line_done & (lane_sum[4:0] != 5'd0);
-  assign lit_short     = lit_last_seen & ({7'd0, lit_take} > lit_available_bytes);
-  assign lit_count     = lit_short ? lit_available_bytes[5:0] : lit_take;
+  assign lit_cross     = lit_has & lane_sum[5] & (lane_sum[4:0] != 5'd0);
 
-  // A pass waits only for the ring lines that it reads. Once the last beat is
-  // counted and every line fetched, a missing line holds no frame bytes, and
-  // the pass issues as an underrun.
+  // A pass reads only the lines that the aligner holds. One that would cross
+  // out of its only line is cut at the line end, and the rest of the piece
+  // waits for the next line. Once the last beat is counted and every line
+  // fetched, a missing line holds no frame bytes, and the pass issues whole
+  // as an underrun.
   assign lit_absent = lit_last_seen & ~lit_line_available;
-  assign lit_wait   = lit_has & ~lit_absent & ((lines_held == 2'd0) | (lit_cross & (lines_held != 2'd2)));
+  assign lit_cut    = lit_cross & (lines_held == 2'd1) & ~lit_absent;
+  assign lit_wait   = lit_has & ~lit_absent & (lines_held == 2'd0);
+  assign lit_room   = 6'd32 - {1'b0, literal_lane};
+  assign lit_piece  = lit_cut ? lit_room : lit_take;
+
+  assign lit_short = lit_last_seen & ({7'd0, lit_piece} > lit_available_bytes);
+  assign lit_count = lit_short ? lit_available_bytes[5:0] : lit_piece;
 
   // A match shares a pass with literals only when every source byte precedes the pass.
   assign match_has = |act_match_length;
 
   always_comb begin
     if (lit_has) begin
-      match_cap = act_wide ? 6'd32 - lit_take : 6'd0;
+      match_cap = (act_wide && !lit_cut) ? 6'd32 - lit_take : 6'd0;
     end else if (act_wide || act_replicate) begin
       match_cap = 6'd32;
     end else begin
@@ -183,10 +193,16 @@ module seqx_line_scheduler (
 
   // Write position
   logic [5:0] write_low;
+  logic [5:0] write_full;
+  logic [5:0] write_cut;
   logic [9:0] write_line_next;
 
-  assign pass_length     = lit_take + match_take;
-  assign write_low       = {1'b0, write_position[4:0]} + pass_length;
+  // A cut pass holds no match bytes, so its end is formed beside the full sum.
+  assign pass_full       = lit_take + match_take;
+  assign pass_length     = lit_cut ? lit_room : pass_full;
+  assign write_full      = {1'b0, write_position[4:0]} + pass_full;
+  assign write_cut       = {1'b0, write_position[4:0]} + lit_room;
+  assign write_low       = lit_cut ? write_cut : write_full;
   assign completes       = write_low[5];
   assign write_line_next = write_position[14:5] + 10'd1;
   assign bank            = write_position[6:5];
@@ -244,6 +260,8 @@ module seqx_line_scheduler (
   // The pass changes only the low bits, with one carry or borrow into the
   // high bits, whose increment and decrement are formed beside the pass logic.
   logic [14:0] lit_high_less;
+  logic [5:0]  lit_low;
+  logic [19:0] lit_left_cut;
   logic [13:0] match_high_less;
   logic [6:0]  match_low;
   logic [11:0] source_high_more;
@@ -256,13 +274,16 @@ module seqx_line_scheduler (
   assign source_high_more = act_source[16:5] + 12'd1;
   assign dict_line_more   = act_dict_line + 9'd1;
 
-  assign lit_left         = (|act_lit_length[19:5]) ? {lit_high_less, act_lit_length[4:0]} : 20'd0;
+  assign lit_low          = {1'b0, act_lit_length[4:0]} + {1'b0, literal_lane};
+  assign lit_left_cut     = {lit_low[5] ? act_lit_length[19:5] : lit_high_less, lit_low[4:0]};
+  assign lit_left         = lit_cut ? lit_left_cut :
+                            (|act_lit_length[19:5]) ? {lit_high_less, act_lit_length[4:0]} : 20'd0;
   assign match_low        = {1'b0, act_match_length[5:0]} - {1'b0, match_take};
   assign match_left       = {match_low[6] ? match_high_less : act_match_length[19:6], match_low[5:0]};
   assign source_low       = {1'b0, act_source[4:0]} + match_take;
   assign source_next      = {source_low[5] ? source_high_more : act_source[16:5], source_low[4:0]};
   assign dict_line_next   = source_low[5] ? dict_line_more : act_dict_line;
-  assign lit_done    = (act_lit_length[19:6] == 14'd0) & (act_lit_length[5:0] <= 6'd32);
+  assign lit_done    = (act_lit_length[19:6] == 14'd0) & (act_lit_length[5:0] <= 6'd32) & ~lit_cut;
   assign match_done  = (act_match_length[19:6] == 14'd0) & (act_match_length[5:0] <= match_cap);
   assign finished    = lit_done & match_done;
 
@@ -318,7 +339,7 @@ module seqx_line_scheduler (
 
       if (issue_pass) begin
         write_position <= {completes ? write_line_next : write_position[14:5], write_low[4:0]};
-        literal_lane   <= lane_sum[4:0];
+        literal_lane   <= lit_cut ? 5'd0 : lane_sum[4:0];
       end else if (issue_end) begin
         write_position <= '0;
         literal_lane   <= '0;
@@ -453,7 +474,7 @@ module seqx_line_scheduler (
     p4_frame_error  <= pass_error;
     p4_write_lane   <= write_position[4:0];
     p4_line         <= write_position[14:5];
-    p4_lit_length   <= issue_pass ? lit_take : 6'd0;
+    p4_lit_length   <= issue_pass ? lit_piece : 6'd0;
     p4_lit_count    <= issue_pass ? lit_count : 6'd0;
     p4_lit_lane     <= literal_lane;
     p4_lit_single   <= lines_held == 2'd1;
