@@ -286,12 +286,16 @@ ends at lane 31 or beyond moves the pointer to the next line and lowers the
 count by one. P3 fetches whenever the count is below two and a line of the
 frame has been counted, together with a pass or as an entry of its own.
 
-A literal pass waits only for the lines that it reads, which are the pointer's
-line and, when its piece goes past lane 31, the next one. A pass that ends
-exactly at lane 31 therefore never waits for a later beat. Once the frame's
-last beat is counted and every line fetched, a pass waits for nothing, and
-bytes beyond the frame's last are an underrun. A beat accepted in cycle t is
-fetched in cycle t + 2 at the earliest, so a sequence accepted in cycle 0
+A literal pass reads only the lines that W holds, and waits only while W
+holds none from lp on. A piece that goes past lane 31 while W holds one line
+is cut at the end of that line. The pass then writes the 32 - (lp mod 32)
+bytes of the line and no match bytes, and the rest of the piece follows as a
+later pass once the next line has arrived and been fetched. A cut takes no
+more cycles than waiting for the line would, and while the beats stay ahead of
+the passes W holds two lines, so literal runs keep 32 bytes per cycle. Once the
+frame's last beat is counted and every line fetched, no pass is cut or waits,
+and bytes beyond the frame's last are an underrun. A beat accepted in cycle t
+is fetched in cycle t + 2 at the earliest, so a sequence accepted in cycle 0
 reads in its first pass, issued in cycle 3, every literal beat accepted by
 cycle 0. Output lane i of a pass takes lane (i + lp - wp) mod 32 of W.
 
@@ -348,18 +352,20 @@ Credits for full rate           5
 
 The latency is counted from the cycle in which a sequence is accepted to the
 cycle in which the beat holding its first byte is transferred. It is at most
-10 cycles without bank conflict or backpressure. The cases below are for a
-sequence accepted while the engine is idle. Its literals are read from the
-literal buffer, so the bytes that its first pass takes must have been accepted
-by its own acceptance cycle (section 4.3). A first pass whose literal piece
-reaches into a line that has not yet arrived waits for that line.
+10 cycles without bank conflict or backpressure. A sequence cannot output a
+literal byte before the engine has it, so the input side must deliver the beat
+that holds a sequence's first literal byte by the cycle in which the sequence
+is accepted. Its later literal bytes may come at any time, because a first
+pass whose piece reaches into a line that has not arrived is cut at the end of
+the line that has (section 4.3). The cases below are for a sequence accepted
+while the engine is idle.
 
 =======  ===============  ==========  ====================================================
 Latency  First byte (P6)  Line to P7  Case
 =======  ===============  ==========  ====================================================
 8        6                7           line completed by the sequence's first pass (literal
                                       run, copy at or above the span, sequence closing a
-                                      line)
+                                      line, also with the pass cut)
 9        6                8           frame's last sequence, line closed by the frame end
                                       after its last pass
 9        6                8           line completed by the second pass (copy below the
@@ -368,6 +374,8 @@ Latency  First byte (P6)  Line to P7  Case
                                       ML = 3)
 10       6                9 (early)   copy at offset 1
 10       6                9 (early)   sequence ending a burst in mid-line
+10       6                9 (early)   first pass cut at a literal line that has not
+                                      arrived, leaving its line open
 =======  ===============  ==========  ====================================================
 
 Backpressure stops the pipeline at P3 only. Each credit stands for one slot of
