@@ -143,8 +143,7 @@ The points below were taken into the plan without a failing case of their own.
 ---------------------------
 
 The RTL changed the architecture in the points below after the review. Each
-is in the specification, and none has yet been worked through by a review of
-its own.
+is in the specification, and the second review of section 4 covers them all.
 
 ===========================================================  =============
 Change                                                       Specification
@@ -170,15 +169,18 @@ could be shown are kept below.
 ====  ==================================  =========  ==================================  ======================  ========================
 ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
 ====  ==================================  =========  ==================================  ======================  ========================
-A1    Idle engine, literal beats of 32    serious    A pass waits only for the ring      ``latency``             fixed, case not yet in
-      and 32 bytes before the sequence               lines that it reads, and a pass                             the testbench
-      and a last beat of 8 bytes 20                  ending at lane 31 reads one. A
-      cycles after it. Sequence 1 (LL =              line that is not yet counted is
-      32, ML = 0) counted as crossing                fetched later as an entry of its
-      and waited for the third beat, so              own, so only a later pass that
-      its first byte left after 27                   reads it waits (specification
-      cycles. A first sequence of LL = 5             4.3). The latency conditions are
-      waited for the second beat.                    those of the requirement.
+A1    Idle engine, literal beats of 32    serious    A pass reads only the lines that    ``latency``             fixed, case not yet in
+      and 32 bytes before the sequence               the aligner holds, and waits only                           the testbench
+      and a last beat of 8 bytes 20                  while it holds none from the
+      cycles after it. Sequence 1 (LL =              pointer on. A pass ending at lane
+      32, ML = 0) counted as crossing                31 reads one line, and a piece
+      and waited for the third beat, so              that would cross into a line that
+      its first byte left after 27                   has not arrived is cut at the end
+      cycles. A first sequence of LL = 5             of the held line, the rest
+      waited for the second beat, and                following as a later pass
+      so, after the first fix, did the               (specification 4.3). The latency
+      sequence behind it (LL = 35 from               conditions are those of the
+      lane 5), for 27 cycles.                        requirement.
 A2    One-sequence frames offered every   moderate   An offered load or a commit         ``interlock``           fixed, case not yet in
       cycle kept a frame running in                  request in the core holds new                               the testbench
       every cycle, so a dictionary load              first sequences at the port, so
