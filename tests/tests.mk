@@ -93,8 +93,10 @@ BIST_NETLIST     ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SYNTH_N
 BIST_FAULTS      := u_window.g_schedule[2].,77,0,004 u_literal_buffer.g_bank[1].,5,1,080
 
 # March C- through the TAP on the netlist: a clean run, then one run for each
-# fault in a renamed run-time copy of the macro models, which must fail
-# exactly its own macro.
+# fault. Every run goes through renamed run-time copies of the macro models
+# inside wrappers, which record each access and hold one read data bit stuck
+# where a fault names the macro. Each run must read and write every word of
+# all ten macros five times, and fail exactly the faulty macro.
 .PHONY: bist-gate
 bist-gate: $(CELL_MODELS)
 	@[ -f $(BIST_NETLIST) ] || { echo "no netlist $(BIST_NETLIST): make synth"; exit 1; }
@@ -104,15 +106,14 @@ bist-gate: $(CELL_MODELS)
 	  grep -q "^module $${macro}_model\b" $(BIST_DIR)/faulty/$${macro}_model.sv \
 	    || { echo "rtl/models/$$macro.sv: no module $$macro"; exit 1; }; \
 	done
-	printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/clean.f
 	printf '%s\n' $(CELL_MODELS) $(foreach macro,$(MACROS),$(BIST_DIR)/faulty/$(macro)_model.sv) \
-	    $(BIST_WRAPPERS) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/faulty.f
+	    $(BIST_WRAPPERS) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/bist.f
 	@echo "BIST on $(BIST_NETLIST)"
-	@$(call run_bench,$(BIST_DIR)/clean.f,seqx_bist_tb,$(SIM_GATE_OPTIONS),$(BIST_DIR)/clean.log,BIST)
+	@$(call run_bench,$(BIST_DIR)/bist.f,seqx_bist_tb,$(SIM_GATE_OPTIONS),$(BIST_DIR)/clean.log,BIST)
 	@number=0; for fault in $(BIST_FAULTS); do \
 	  IFS=, read -r macro bit value expect <<< "$$fault"; number=$$((number + 1)); \
 	  echo "BIST with $$macro bit $$bit stuck at $$value"; \
-	  $(call run_bench,$(BIST_DIR)/faulty.f,seqx_bist_tb,$(SIM_GATE_OPTIONS) "+fault_macro=$$macro" \
+	  $(call run_bench,$(BIST_DIR)/bist.f,seqx_bist_tb,$(SIM_GATE_OPTIONS) "+fault_macro=$$macro" \
 	      +fault_bit=$$bit +fault_value=$$value +expect_fail=$$expect,$(BIST_DIR)/fault_$$number.log,BIST); \
 	done
 

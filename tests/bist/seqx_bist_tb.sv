@@ -119,6 +119,10 @@ module seqx_bist_tb;
   localparam int      POLLS       = 30;
   localparam realtime WATCHDOG_NS = 60000.0;
 
+  // March C- reads and writes every word five times.
+  localparam int MACROS         = 10;
+  localparam int MARCH_PER_WORD = 5;
+
   string macros [10] = '{"window bank 0", "window bank 1", "window bank 2", "window bank 3",
                          "dictionary bank 0", "dictionary bank 1", "literal bank 0",
                          "literal bank 1", "literal bank 2", "literal bank 3"};
@@ -127,6 +131,7 @@ module seqx_bist_tb;
   logic [31:0] status;
   logic [31:0] ignored;
   bit          finished;
+  int          record_errors;
 
   initial begin
     if (!$value$plusargs("expect_fail=%h", expect_fail))
@@ -166,8 +171,13 @@ module seqx_bist_tb;
       if (status[3 + i] !== 1'b0)
         $display("BIST fail bit %0d (%s) is %b", i, macros[i], status[3 + i]);
 
+    record_errors = seqx_fault::march_errors(MACROS, MARCH_PER_WORD);
+
     if (!finished) begin
       $error("done not seen after %0d polls", POLLS);
+      $display("BIST FAIL");
+    end else if (record_errors != 0) begin
+      $error("%0d macros off the March C- access pattern", record_errors);
       $display("BIST FAIL");
     end else if (status[0] !== 1'b1 || status[2] !== 1'b0 || status[12:3] !== expect_fail) begin
       $error("status differs from grant 1, busy 0, fail %010b", expect_fail);

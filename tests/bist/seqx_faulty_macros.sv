@@ -1,10 +1,11 @@
 // ----------------------------------------------------------------------------
-// seqx_faulty_macros.sv : macro models with one stuck read data bit
+// seqx_faulty_macros.sv : macro models with access records and stuck bits
 // ----------------------------------------------------------------------------
 
 // Each wrapper takes the name of its macro model and runs a renamed copy of
 // it. The one instance whose path contains +fault_macro has bit +fault_bit
-// of its read data stuck at +fault_value.
+// of its read data stuck at +fault_value. Every wrapper records its reads
+// and writes by address, so that the bench can hold them to March C-.
 
 package seqx_fault;
 
@@ -32,6 +33,52 @@ package seqx_fault;
     return value != 0;
   endfunction
 
+  // Access record
+  int unsigned words [string];
+  int unsigned reads [string][int unsigned];
+  int unsigned writes [string][int unsigned];
+
+  function automatic void enroll(string path, int unsigned size);
+    words[path] = size;
+  endfunction
+
+  function automatic void record(string path, bit write, int unsigned address);
+    if (write)
+      writes[path][address]++;
+    else
+      reads[path][address]++;
+  endfunction
+
+  // Every enrolled macro must have had each of its words read exactly
+  // per_word times and written exactly per_word times, and nothing else.
+  function automatic int march_errors(int unsigned macros, int unsigned per_word);
+    int errors = 0;
+    if (words.num() != macros) begin
+      $display("BIST record: %0d macros enrolled, expected %0d", words.num(), macros);
+      errors++;
+    end
+    foreach (words[path]) begin
+      int unsigned total_reads = 0;
+      int unsigned total_writes = 0;
+      int unsigned wrong = 0;
+      for (int unsigned address = 0; address < words[path]; address++) begin
+        int unsigned read_count = reads[path].exists(address) ? reads[path][address] : 0;
+        int unsigned write_count = writes[path].exists(address) ? writes[path][address] : 0;
+        total_reads += read_count;
+        total_writes += write_count;
+        if (read_count != per_word || write_count != per_word)
+          wrong++;
+      end
+      if (reads[path].num() > words[path] || writes[path].num() > words[path])
+        wrong++;
+      $display("BIST record: %s %0d words, %0d reads, %0d writes, %0d words off the march",
+               path, words[path], total_reads, total_writes, wrong);
+      if (wrong != 0)
+        errors++;
+    end
+    return errors;
+  endfunction
+
 endpackage
 
 module fakeram7_256x256 (
@@ -46,6 +93,7 @@ module fakeram7_256x256 (
   logic [255:0] read_data;
   logic [255:0] mask = '0;
   logic         value;
+  string        path;
 
   fakeram7_256x256_model u_model (
     .clk     (clk),
@@ -57,12 +105,18 @@ module fakeram7_256x256 (
   );
 
   initial begin
+    path  = $sformatf("%m");
     value = seqx_fault::stuck_value();
-    if (seqx_fault::selected($sformatf("%m"))) begin
+    seqx_fault::enroll(path, 256);
+    if (seqx_fault::selected(path)) begin
       mask[seqx_fault::stuck_bit()] = 1'b1;
       $display("FAULT %m read data bit %0d stuck at %b", seqx_fault::stuck_bit(), value);
     end
   end
+
+  always @(posedge clk)
+    if (ce_in === 1'b1)
+      seqx_fault::record(path, we_in === 1'b1, $isunknown(addr_in) ? 256 : addr_in);
 
   assign rd_out = value ? read_data | mask : read_data & ~mask;
 
@@ -83,6 +137,7 @@ module fakeregfile_128x64 (
   logic [63:0] read_data;
   logic [63:0] mask = '0;
   logic        value;
+  string       path;
 
   fakeregfile_128x64_model u_model (
     .rclk      (rclk),
@@ -97,12 +152,24 @@ module fakeregfile_128x64 (
   );
 
   initial begin
+    path  = $sformatf("%m");
     value = seqx_fault::stuck_value();
-    if (seqx_fault::selected($sformatf("%m"))) begin
+    seqx_fault::enroll(path, 128);
+    if (seqx_fault::selected(path)) begin
       mask[seqx_fault::stuck_bit()] = 1'b1;
       $display("FAULT %m read data bit %0d stuck at %b", seqx_fault::stuck_bit(), value);
     end
   end
+
+  always @(posedge rclk)
+    if (ren_in === 1'b1)
+      seqx_fault::record(path, 1'b0, $isunknown(raddr_in) ? 128 : raddr_in);
+
+  // A write with any mask bit off, or an unknown address, counts off the
+  // march, because March C- writes whole words.
+  always @(posedge wclk)
+    if (wen_in === 1'b1)
+      seqx_fault::record(path, 1'b1, &wmask_in === 1'b1 && !$isunknown(waddr_in) ? waddr_in : 128);
 
   assign rdata_out = value ? read_data | mask : read_data & ~mask;
 
