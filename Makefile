@@ -22,6 +22,11 @@ BENCH_FILES      := $(sort $(wildcard tb/*.sv))
 FLOW_SDC         := constraints/flow.sdc
 MODE_SDC         := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
+# Reserved M7 bands: the middle 50 tracks of every 150, widened by half a
+# wire on each side, as the floorplan blocks them
+M7_BAND_PERIOD   := 9.6
+M7_BAND          := 3.200 6.368
+
 # Parameter overrides for synthesis experiments only (NAME=VALUE ...); the
 # design's own values are the RTL defaults, which sign-off also reads.
 SYNTH_PARAMETERS :=
@@ -77,7 +82,7 @@ SIGNOFF_OUT      := build/signoff
 
 export DESIGN FLOW_HOME SIGNOFF_HOME PLATFORM_DIR LIB_DIR LEF_DIR
 export TECH_LEF SC_LEF MACRO_LEF MACRO_LIB LIB_SS LIB_TT LIB_FF DONT_USE_CELLS
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST
+export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND
 export PNR PNR_FLAGS PNR_THREADS OPENROAD OPENROAD_FLAGS KLAYOUT STA PYTHON
 
 # Project checks of scan, reset, BIST, clock tree and drop
@@ -275,6 +280,44 @@ signoff: gds bumps-check power-views
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+HANDOFF_DIR      := $(BUILD_DIR)/handoff
+HANDOFF_MODES    := func shift bist
+HANDOFF_CORNERS  := ss ff
+
+# Ports whose model figures are compared with the layout, with the clock of
+# their zero port delay; one or two of each interface and of both scan clocks
+VIEW_PORTS       := seq_valid:clk seq_data[0]:clk lit_data[255]:clk dict_valid:clk m_axis_tready:clk \
+                    seq_ready:clk lit_ready:clk dict_ready:clk m_axis_tvalid:clk m_axis_tdata[255]:clk \
+                    apb_psel:apb_pclk apb_pwdata[0]:apb_pclk apb_pready:apb_pclk apb_prdata[0]:apb_pclk \
+                    tms:tck tdi:tck tdo:tck \
+                    scan_in[0]:clk scan_out[0]:clk scan_in[15]:apb_pclk scan_out[15]:apb_pclk
+VIEW_TOLERANCE_PS := 2
+
+# GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC of each
+# mode, then their check against the layout
+.PHONY: handoff
+handoff: gds
+	$(MAKE) -f flow/layout.mk handoff-views HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory views-check
+
+.PHONY: views-check
+views-check:
+	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef \
+	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
+	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
+	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/$(mode).sdc \
+	      $(foreach corner,$(HANDOFF_CORNERS),--model $(mode) $(corner) $(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib)) \
+	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(HANDOFF_DIR)/check --jobs 4 \
+	    --layout-timer "$(PNR) $(PNR_FLAGS)" --model-timer "$(STA) -no_init -exit" \
+	    > $(HANDOFF_DIR)/check_views.log 2>&1 && status=0 || status=$$?; \
+	cat $(HANDOFF_DIR)/check_views.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
 
 .PHONY: validate
 validate:

@@ -85,3 +85,53 @@ images: $(LAYOUT_DIR)/4_place.odb
 	    --heat-map "Placement Density" --width 640
 	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/2_pdn.def $(IMAGE_DIR)/power_grid.png \
 	    --supply --no-nets --hide M1,M2,M3,M4,M5,M6 --area 0,0,50,50 --width 400
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF_DIR      ?= build/seqx/handoff
+VIEW_MODES       := func shift bist
+
+HANDOFF_VIEWS    := $(addprefix $(HANDOFF_DIR)/seqx.,gds lef v spef) \
+                    $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/seqx_$(mode).sdc \
+                      $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib))
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/seqx.gds: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_DIR)/seqx.v: $(LAYOUT_DIR)/6_final.odb
+	mkdir -p $(dir $@) && cp $(LAYOUT_DIR)/6_final.v $@
+
+$(HANDOFF_DIR)/seqx.spef: $(LAYOUT_DIR)/6_final.odb
+	mkdir -p $(dir $@) && cp $(LAYOUT_DIR)/6_final.spef $@
+
+# M1 to M6 are covered, and M7 between the bands, so the chip's router uses
+# only the bands over the block.
+$(HANDOFF_DIR)/seqx.lef: $(LAYOUT_DIR)/6_final.odb scripts/abstract_lef.py
+	@[ -n "$(M7_BAND)" ] || { echo "M7_BAND is not set: run from the top Makefile"; exit 1; }
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/abstract_lef.py $(LAYOUT_DIR)/6_final.lef $@ \
+	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND)
+
+$(HANDOFF_DIR)/seqx_%.sdc: $(LAYOUT_DIR)/6_final.odb constraints/%.sdc scripts/mode_sdc.tcl
+	mkdir -p $(dir $@)
+	MODE_SDC=constraints/$*.sdc MODE_SDC_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/mode_sdc.tcl \
+	    > $(HANDOFF_DIR)/seqx_$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/seqx_$*_sdc.log; exit 1; }
+
+# $(call mode_view,MODE,CORNER): the timing model of one mode and corner, in
+# a session and a folder of its own, since the view script writes its
+# filtered constraints beside the layout that it reads.
+define mode_view
+$(HANDOFF_DIR)/seqx_$(1)_$(2).lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl constraints/$(1).sdc
+	rm -rf $(HANDOFF_DIR)/views/$(1)_$(2) && mkdir -p $(HANDOFF_DIR)/views/$(1)_$(2)
+	ln -s $$(realpath $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef) $(HANDOFF_DIR)/views/$(1)_$(2)/
+	VIEW_CORNER=$(2) FLOW_SDC=constraints/$(1).sdc LAYOUT_DIR=$(HANDOFF_DIR)/views/$(1)_$(2) \
+	    $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/views.tcl > $(HANDOFF_DIR)/views/$(1)_$(2)/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views/$(1)_$(2)/views.log; exit 1; }
+	cp $(HANDOFF_DIR)/views/$(1)_$(2)/6_final_$(2).lib $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_view,$(mode),$(corner)))))
