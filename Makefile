@@ -307,7 +307,7 @@ handoff: gds
 
 .PHONY: views-check
 views-check:
-	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef \
+	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef --gds $(HANDOFF_DIR)/seqx.gds \
 	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
 	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
 	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \

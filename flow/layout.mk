@@ -100,8 +100,9 @@ HANDOFF_VIEWS    := $(addprefix $(HANDOFF_DIR)/seqx.,gds lef v spef) \
 .PHONY: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/seqx.gds: $(LAYOUT_DIR)/6_final.gds
-	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_DIR)/seqx.gds: $(LAYOUT_DIR)/6_final.gds scripts/gds_top.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/gds_top.py $< $@ --top seqx
 
 $(HANDOFF_DIR)/seqx.v: $(LAYOUT_DIR)/6_final.odb
 	mkdir -p $(dir $@) && cp $(LAYOUT_DIR)/6_final.v $@

@@ -141,6 +141,21 @@ def read_lef(path):
     return size, pins, obstructions
 
 
+def check_gds(path, top, die, failures):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.cell(top).dbbox() if layout.cell(top) is not None else None
+    print(f"  gds       top cells {', '.join(tops[:5])}{' ...' if len(tops) > 5 else ''}; "
+          f"{top} spans {box}")
+    if tops != [top]:
+        failures.append(f"{path} has the top cells {', '.join(tops[:5])}, not {top} alone")
+    elif box.left < die[0] - GRID or box.bottom < die[1] - GRID or box.right > die[2] + GRID or box.top > die[3] + GRID:
+        failures.append(f"{path}: {top} spans {box}, beyond the die")
+
+
 def check_abstract(arguments, failures):
     die, layout_pins, blockages = read_def(arguments.def_file)
     size, lef_pins, obstructions = read_lef(arguments.lef)
@@ -150,6 +165,8 @@ def check_abstract(arguments, failures):
     print(f"  size      LEF {size[0]:g} x {size[1]:g} um, die {width:g} x {height:g} um")
     if die[0] != 0 or die[1] != 0 or abs(size[0] - width) > GRID or abs(size[1] - height) > GRID:
         failures.append(f"LEF size {size[0]:g} x {size[1]:g} differs from the die {width:g} x {height:g}")
+    if arguments.gds:
+        check_gds(arguments.gds, arguments.top, die, failures)
 
     # Pins: names, use, layer, side and shape
     signal = {name for name, pin in layout_pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -340,6 +357,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the hand-off views to the layout.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", help="must hold the top cell alone, within the die")
     parser.add_argument("--band-layer", default="M7")
     parser.add_argument("--band-period", type=float, required=True, help="um")
     parser.add_argument("--band", type=float, nargs=2, required=True, metavar=("FROM", "TO"))
