@@ -282,6 +282,52 @@ signoff: gds bumps-check power-views
 	done; exit $$status
 
 # =============================================================================
+# Drop report
+# =============================================================================
+
+# The maps and tables of doc/ir_report.rst come from one sign-off run that
+# holds power and ir, the whole one by default, and name it as given.
+IR_MAP_RUN       ?= $(SIGNOFF_OUT)/$(DESIGN)
+IR_RUN_NAME      ?=
+IR_LEVELS_DIR    := $(BUILD_DIR)/ir_levels
+IR_TABLES_DIR    := doc/ir_report
+# Each feed point is a square as wide as the M9 strap under it.
+IR_SOURCE_UM     := 1.6
+
+# Power and drop alone, in a folder of their own
+.PHONY: ir-drop
+ir-drop: power-views bumps-check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --out $(SIGNOFF_OUT)/ir
+
+# The drop of each grid layer, from the solver's heat maps on the run's own
+# database, power and feed points
+.PHONY: ir-levels
+ir-levels:
+	@for file in layout/final.odb power/instances.tsv report.json; do \
+	  [ -f $(IR_MAP_RUN)/$$file ] || { echo "no $(IR_MAP_RUN)/$$file: make ir-drop or signoff"; exit 1; }; \
+	done
+	rm -rf $(IR_LEVELS_DIR) && mkdir -p $(IR_LEVELS_DIR)
+	macros=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' signoff/$(DESIGN).limits.toml); \
+	for net in VDD VSS; do \
+	  sources=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{l} {x} {y}" for l, x, y in tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]]))' $(BUMP_LIST) $$net); \
+	  IR_DATABASE=$(IR_MAP_RUN)/layout/final.odb IR_POWER=$(IR_MAP_RUN)/power/instances.tsv IR_NET=$$net \
+	  IR_VOLTS=$(IR_SUPPLY_V) IR_SOURCES="$$sources" IR_SOURCE_SIZE=$(IR_SOURCE_UM) IR_MACRO_MW="$$macros" \
+	  IR_OUT=$(IR_LEVELS_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(OPENROAD_FLAGS) scripts/ir_levels.tcl > $(IR_LEVELS_DIR)/$$net.log 2>&1 || true; \
+	  grep -q '^IR LEVELS DONE' $(IR_LEVELS_DIR)/$$net.log || { tail -5 $(IR_LEVELS_DIR)/$$net.log; exit 1; }; \
+	  grep -E '^(IR LEVELS|Worstcase IR drop)' $(IR_LEVELS_DIR)/$$net.log; \
+	done
+
+.PHONY: ir-maps
+ir-maps:
+	@[ -n "$(IR_RUN_NAME)" ] || { echo "name the run that the figures come from: IR_RUN_NAME='run NNN'"; exit 1; }
+	$(MAKE) --no-print-directory ir-levels
+	$(PYTHON) scripts/ir_maps.py $(IR_MAP_RUN) --def $(IR_MAP_RUN)/layout/final.def --bumps $(BUMP_LIST) \
+	    --limits signoff/$(DESIGN).limits.toml --levels $(IR_LEVELS_DIR) --supply $(IR_SUPPLY_V) \
+	    --scale $(IR_LOAD_SCALE) --limit $(IR_LIMIT_PCT) --run-name "$(IR_RUN_NAME)" \
+	    --images doc/images --tables $(IR_TABLES_DIR)
+
+# =============================================================================
 # Hand-off
 # =============================================================================
 
