@@ -277,8 +277,13 @@ slvt-share: synth
 .PHONY: signoff
 signoff: gds bumps-check power-views
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # =============================================================================
@@ -364,6 +369,33 @@ views-check:
 	    > $(HANDOFF_DIR)/check_views.log 2>&1 && status=0 || status=$$?; \
 	cat $(HANDOFF_DIR)/check_views.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
+
+# =============================================================================
+# Release
+# =============================================================================
+
+# From a clean checkout: no uncommitted change, no untracked file that a
+# wildcard could pick up, and an empty build folder. The layout is built from
+# the RTL, then each step below runs, even after one fails, and any failure
+# fails the release.
+RELEASE_STEPS    := signoff-release own-checks handoff
+
+.PHONY: release
+release:
+	@[ -z "$$(git status --porcelain)" ] \
+	  || { git status --short; echo "release: commit or remove these files first"; exit 1; }
+	$(MAKE) --no-print-directory clean
+	status=0; \
+	$(MAKE) --no-print-directory gds bumps-check power-views || { echo "release: build failed"; status=1; }; \
+	for step in $(RELEASE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
+	done; \
+	echo "release: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(git rev-parse --short HEAD)"; exit $$status
+
+# The release bars: nothing may stand open in the pending lists.
+.PHONY: signoff-release
+signoff-release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
 
 .PHONY: validate
 validate:
