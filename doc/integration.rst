@@ -7,15 +7,16 @@ SEQX Integration Notes
 --------
 
 The block ``seqx`` is one flat level with its origin at the die's lower-left
-corner. Its die is about 298 x 186 um (SEQX Sequence Execution Engine,
-section 7.1), and the exact figures of each build are in ``runs/``. The block
-must be placed in R0, because its bump phase (section 2) and its M7 bands
+corner. Its die is 297.600 x 183.060 um (SEQX Sequence Execution Engine,
+section 7.1), and the figures of each build are in ``runs/``. The block must
+be placed in R0, because its bump phase (section 2) and its M7 bands
 (section 4) are fixed relative to the lower-left corner. The block has one
-supply pair, VDD at 0.7 V and VSS, and no power switches.
+supply pair, VDD at 0.7 V and VSS, and no power switches. The sign-off status
+of the build is stated in the README.
 
--------------
-2. Bump phase
--------------
+----------------------
+2. Bump phase and load
+----------------------
 
 The block's grid is fed from the chip's bump array, on a 50 um square pitch
 over the block. The first bump centre lies 25 um from each edge at the die's
@@ -33,63 +34,70 @@ Row j   y (um)     x = 25      x = 75      x = 125     x = 175     x = 225     x
 0       25         VDD         VSS         VDD         VSS         VDD         VSS
 ======  =========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Each bump lands on its own net's M9 and M8 straps, which run side by side in
-pairs under every bump column (M9) and row (M8). These pads are the feed points
-of the block's drop analysis. The block's static drop limit of 3% at 1.25
-times peak power (2.4%, 16.8 mV, at peak) covers the block's grid from the
-bump pads down. The drop of the package and the bumps themselves is not in it
-and must be budgeted at the chip level, because the drops of the levels add.
+Each bump lands on the three M9 straps of its own net under its 16 um pad, and
+these are the feed points of the block's drop analysis. The block's limit of
+3% static drop at 1.25 times peak power (2.4%, 16.8 mV, at peak) covers its
+grid from the bump pads down. The drop of the package, the bumps and the chip's
+grid above the block is not in it and must be budgeted at the chip level,
+because the drops of the levels add. The peak power of the block, the current
+that each bump carries at peak and the measured drop are given in SEQX Static
+Drop Report, sections 2 and 4. A chip that feeds the block from fewer bumps
+than listed above must repeat that analysis.
 
 -----------------
 3. Pins and edges
 -----------------
 
-The pins are placed on the die boundary on the track grid of their layer.
-The north edge has no pins. The groups are listed below, with their stretch
-of edge as a share of the edge length, measured from the south-west corner.
+The pins are placed on the die boundary on the track grid of their layer, and
+the north edge has none. The groups are listed below with their pin count,
+layer and stretch of edge, as a share of the edge length from the south-west
+corner.
 
-==========================================  =====  =====  =====================================
-Ports                                       Edge   Layer  Stretch
-==========================================  =====  =====  =====================================
-``lit_*``                                   west   M6     beside the literal banks, from the
-                                                          core's south edge up
-``seq_*``                                   west   M4     above the literal banks, up to the
-                                                          macro row
-``m_axis_*``                                east   M4     alternate ports, south of the macro
-                                                          row
-``m_axis_*``                                east   M6     alternate ports, south of the macro
-                                                          row
-``dict_*``                                  south  M5     3% to 45%
-``clk``, ``rst_n``                          south  M5     49% to 51%
-``apb_*``                                   south  M5     54% to 70%
-TAP ports, ``scan_en``, ``test_mode``       south  M5     72% to 76%
-``scan_in``, ``scan_out``                   south  M5     78% to 97%, in and out of each
-                                                          chain side by side
-==========================================  =====  =====  =====================================
+==========================================  =====  =====  =====  =====================================
+Ports                                       Pins   Edge   Layer  Stretch
+==========================================  =====  =====  =====  =====================================
+``lit_*``                                   265    west   M6     beside the literal banks, from the
+                                                                 core's south edge up
+``seq_*``                                   76     west   M4     above the literal banks, up to the
+                                                                 macro row
+``m_axis_*``                                146    east   M4     alternate ports, south of the macro
+                                                                 row
+``m_axis_*``                                146    east   M6     alternate ports, south of the macro
+                                                                 row
+``dict_*``                                  --     south  M5     3% to 45%
+``clk``, ``rst_n``                          --     south  M5     49% to 51%
+``apb_*``                                   --     south  M5     54% to 70%
+TAP ports, ``scan_en``, ``test_mode``       --     south  M5     72% to 76%
+``scan_in``, ``scan_out``                   --     south  M5     78% to 97%, in and out of each
+                                                                 chain side by side
+South edge in all                           383    south  M5
+==========================================  =====  =====  =====  =====================================
 
 The port budgets are 400 ps in and out for ``seq_*`` and ``lit_*``, 500 ps
 for ``dict_*`` and ``m_axis_*``, 4 ns for ``apb_*`` and 5 ns for the TAP,
 counted from the mean clock arrival at the port registers. Every input is
 driven by the equivalent of ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF
-in these budgets.
+in these budgets. Every port has a buffer next to its pin.
 
 --------------------
 4. M7 reserved bands
 --------------------
 
 One third of the M7 tracks over the whole block is reserved for the chip's
-packet buses, which cross the block from north to south. The reservation is
-a set of vertical bands on the M7 track grid (offset 0.016 um, pitch
+packet buses, which cross the block from north to south. The reservation is a
+set of vertical bands on the M7 track grid (offset 0.016 um, pitch
 0.064 um). Each period of 150 tracks (9.6 um) reserves its middle 50 tracks,
 so band k spans x = 9.6k + 3.200 um to x = 9.6k + 6.368 um over the full die
-height, and the die width is a whole number of periods. The block places no
-signal wire, strap or via in the bands.
+height, for k = 0 to 30. The block places no signal wire, strap or via in the
+bands.
 
-The bands are left open in the LEF. The LEF carries obstructions over the
-whole die on M1 to M6 and on M7 outside the bands, so the chip router can use
-only the band tracks on M7. M8 and M9 carry the block's supply straps and are
-covered by its power pins and obstructions. The bus wires in the bands run
-under the block's M8 straps, which have no vias down into the bands.
+The hand-off LEF leaves the bands open. It covers M1 to M3 over the whole die,
+M4 to M6 over the whole die except a strip of 0.5 um along each edge that has
+pins on that layer, where only the block's own wires are obstructed, and M7
+everywhere outside the bands. The chip router can therefore use only the band
+tracks on M7 over the block. M8 and M9 carry the block's supply straps, which
+are its power pins, and are not for the chip's signals. The bus wires in the
+bands pass under the M8 straps, which have no vias down into the bands.
 
 --------------------
 5. Clocks and resets
@@ -108,42 +116,49 @@ Clock         Frequency           Reset and its use
 ============  ==================  ==========================================================
 
 Each reset is asserted asynchronously, without its clock, and released
-through a reset synchronizer in the block two rising edges of its clock after
-the pin rises, so ``tck`` must run for the TAP to leave its reset. In scan
-shift, ``test_mode`` and ``scan_en`` are high, the reset synchronizers follow
-their pins, and ``clk`` and ``apb_pclk`` shift the 16 chains at 100 MHz. The
-block's clock insertion delays and the timing of its ports are in its Liberty
-views.
+through a reset synchronizer in the block on the second rising edge of its
+clock after the pin rises (the third when the pin rises close to an edge), so
+the clock must run for the logic to leave reset. An access is accepted from
+the first cycle after that edge, as SEQX Ports and Registers, section 5,
+gives for each port. In scan shift, ``test_mode`` and ``scan_en`` are high and
+the reset synchronizers follow their pins. The clock insertion delay of each
+port register is inside the Liberty models (section 9), which the chip's
+clock tree must balance against.
 
-------------------
-6. Dictionary load
-------------------
+------------------------------
+6. Dictionary load and commits
+------------------------------
 
-A dictionary is loaded between frames, with the steps below.
+Configuration reaches the core only as one set, by a commit, and a dictionary
+is loaded between frames. The steps below load a dictionary and use it.
 
 1. Write DICT_LENGTH, DICT_REP1 to DICT_REP3 and CONTROL.DICT_ENABLE.
-2. Write COMMIT with bit 0 set, and read COMMIT until it reads 0x2. The core
-   takes the set only while idle, so the commit completes in a gap between
-   frames.
+2. Write COMMIT with bit 0 set, and read COMMIT until it reads 0x2.
 3. Send the K = ceil(DICT_LENGTH / 32) lines on ``dict_*`` in order, padded
    at the front so that the last dictionary byte is byte 31 of the
-   ``dict_last`` line. ``dict_ready`` stays low while a frame runs.
+   ``dict_last`` line.
 4. Wait until SNAPSHOT_COUNT has advanced by two, then read STATUS bit 1
    (loaded) and ERRORS bit 4 (DICT_ERROR).
 5. Frames whose first sequence has ``seq_dict`` set then use the dictionary.
 
-A frame whose first sequence arrives during a load waits in the block until
-the load ends, and a load offered while such a sequence waits starts after
-that frame, so the two never mix. The full rules, and the outcome of each
-request that can meet another, are in SEQX Ports and Registers, sections
-2.4 and 6.
+A commit or a dictionary line that is offered while frames run does not wait
+for a gap in the traffic. From the cycle after the request reaches the core,
+or after the first line is offered, ``seq_ready`` is low to new first
+sequences, so the frames already started finish and no new frame starts. The
+core then takes the set, or accepts the first line, a fixed number of cycles
+after the ``m_axis_tlast`` beat of the last frame already started. The bounds
+are given in SEQX Ports and Registers, sections 2.4 and 3.2, and the outcome of
+every request that can meet another in section 6. The neighbour on the
+sequence port must therefore tolerate ``seq_ready`` low for the length of the
+frames in flight plus those few cycles, and the dictionary sender must keep
+its first line offered until it is accepted.
 
 -----------------
 7. Ports in reset
 -----------------
 
 No port accepts a transfer while the logic behind it is in reset. The state of
-each port during and after each reset is listed below in short. The exact
+each port during and after each reset is listed below in short, and the exact
 rules are in SEQX Ports and Registers, section 5.
 
 =================  ========================================================================
@@ -163,24 +178,134 @@ Reset              Ports
                    stops, and the engine gets its macros back.
 =================  ========================================================================
 
+----------------
+8. Scan and BIST
+----------------
+
+8.1 Scan
+~~~~~~~~
+
+Every flop is on a scan chain except those of the TAP, the BIST control
+register and the reset synchronizers. There are 16 chains: 0 to 14 on ``clk``
+and 15 on ``apb_pclk``, each within one clock domain, with ``scan_in[n]`` and
+``scan_out[n]`` side by side on the south edge. The tester holds ``test_mode``
+and ``scan_en`` high, holds the three reset pins steady and shifts both clocks
+at 100 MHz. Chains are stitched by location in each build, so their lengths
+and polarities belong to the build. In the layout of runs 020 and 021 chains 0
+to 13 hold 632 flops, chain 14 holds 633 and chain 15 holds 377, and ``make
+scan-shift`` traces and prints them for any build. ASAP7 scan flops have only
+an inverted output, so a chain's output is the inverse of its input stream
+when its flops and inverters invert an odd number of times.
+
+The block has no scan compression, and no test patterns are delivered with
+it.
+
+8.2 Memory BIST
+~~~~~~~~~~~~~~~
+
+The ten macros are tested by March C- at ``clk`` speed from the TAP, which
+follows IEEE 1149.1 with a 4-bit instruction register. A run takes the steps
+below, with ``clk`` at 1.0 GHz and ``trst_n`` high.
+
+1. Load the instruction MBIST (0x8). This raises the BIST request, and the
+   core lets its running frames and load finish, then grants the macros.
+2. Shift the 11-bit BIST control register with start (bit 0) set and the
+   macros to test in the select field (bits 10 to 1: window banks 0 to 3,
+   dictionary banks 0 and 1, literal banks 0 to 3).
+3. Load MBIST_STATUS (0x9) and shift its 13-bit status until done (bit 1) is
+   set. Grant is bit 0, busy bit 2, and bits 12 to 3 are one fail bit for
+   each macro, in the order of the select field.
+4. Load any other instruction to end BIST. The core then releases the macros,
+   empties the literal buffer and marks the dictionary not loaded, so the
+   dictionary must be loaded again.
+
+A run over all ten macros takes about 2,570 ``clk`` cycles. The exact rules,
+including a second run and a run stopped early, are in SEQX Ports and
+Registers, section 4. The sequence was simulated on the final netlist with
+all ten macros, clean and with a stuck read data bit in a window bank and in a
+literal bank (run 021).
+
 -----------------
-8. Hand-off views
+9. Hand-off views
 -----------------
 
-The Makefile builds the views below from the signed-off layout. Figures that
-rest on the macros' typical-only views are estimates, and the sign-off status
-of each build is stated in the README.
+``make handoff`` builds the views below in ``build/seqx/handoff/`` from the
+final layout, and checks them against it (section 10). They are never
+committed.
 
-===========================  ==================================================================
-View                         Content
-===========================  ==================================================================
-GDS                          the block's layout, merged with the cell and macro layouts
-LEF                          abstract with pins, power pins on M8 and M9, obstructions on M1
-                             to M7 with the M7 bands left open
-Liberty                      timing models at SS (0.63 V, 100 C) and FF, for the ``func`` mode
-Netlist                      the final Verilog netlist with scan chains stitched
-SPEF                         parasitics of the final layout
-SDC                          one constraint file per mode: ``func``, ``shift`` and ``bist``
-IR report                    static drop at 1.25 times peak power, per rail
-BIST simulation              March C- over all ten macros on the final netlist
-===========================  ==================================================================
+==========================  ==============================================================
+View                        Content and use
+==========================  ==============================================================
+``seqx.gds``                The block's layout with the cell layouts, ``seqx`` its only
+                            top cell, for the chip's GDS merge. The kit has no macro
+                            layouts, so the ten macros stand as empty cells of their
+                            names, to be filled from the memory vendor's views.
+``seqx.lef``                The abstract for floorplanning and routing: size, pins,
+                            power pins on M8 and M9, and the obstructions of section 4.
+``seqx_MODE_CORNER.lib``    Timing models of the modes ``func``, ``shift`` and ``bist``
+                            at SS (0.63 V, 100 C) and FF, each written in a session of
+                            its own from the mode's constraints without driving cells.
+``seqx.v``                  The final netlist with the scan chains stitched, for
+                            gate-level simulation and flat timing.
+``seqx.spef``               Parasitics of the final layout, for flat timing
+                            (``read_spef -path`` on the block's instance).
+``seqx_MODE.sdc``           The constraints of each mode, written out on the final
+                            layout with every port budget against a named register clock
+                            pin, for timing the block alone with its netlist and
+                            parasitics.
+==========================  ==============================================================
+
+The timing models must be read with propagated clocks, since the clock
+insertion delay of the block stands in the models' clock-tree arcs, and with
+the block's 5% derate on cell delays. The models' setup and hold arcs already
+hold the block's derates, while their clock-to-output arcs are written without
+them and take the derate at the chip level. The chip's own uncertainty is
+added as for any cell.
+
+------------------
+10. Views checked
+------------------
+
+``make handoff`` ends with ``scripts/check_views.py``, which fails the target
+when any of the following does not hold:
+
+* the GDS holds ``seqx`` as its only top cell, within the die;
+* the LEF's size equals the die, and its origin is 0, 0;
+* the LEF has exactly the layout's ports, each on the layout's layer, edge and
+  shape, and the supply pins VDD and VSS with their shapes;
+* no obstruction covers a pin of its own layer;
+* no M7 shape lies in a reserved band, and the layout's M7 blockages are
+  exactly the bands of section 4;
+* at SS and FF, in each mode, the setup and hold slack at a sample of input
+  ports and the clock-to-output at a sample of output ports agree within 2 ps
+  between the timing model, read by a second timer through a wrapper netlist,
+  and the final database with its parasitics, under the same clocks,
+  uncertainty, derates, loads and zero port delays.
+
+The sample holds one or two ports of every interface and of both scan clocks.
+Run 021 records the check and two inputs that it was seen to fail on.
+
+----------------
+11. Known limits
+----------------
+
+The hand-off rests on the points below.
+
+* The drop figures rest on the specification's macro estimates and the
+  macros' typical-only views, so they are estimates, and current density and
+  dynamic drop were not analysed (SEQX Static Drop Report, section 5).
+* The macros' timing is from their typical-only views, derated by 10% in
+  every mode and corner.
+* The timing models leave out path exceptions with ``-through`` or ``-to``,
+  so they may be tighter than the block on such paths. The block's only
+  exceptions are the bounded crossings and reset paths of SEQX Sequence
+  Execution Engine, section 9.4, which end inside the block.
+* In the ``shift`` models, ports that reach only the functional inputs of scan
+  flops keep their arcs, as the layout's own timing reports them. A timer that
+  carries the case analysis of ``scan_en`` through the scan flops leaves those
+  paths untimed on the netlist, so the models can only be more pessimistic
+  than such a timer.
+* The BIST simulation ran on the final netlist without annotated delays, with
+  the kit's cell models and the project's macro models.
+* ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked
+  with the flow's deck (README, section 3).
