@@ -7,3 +7,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 006,654c4b8,6_final,+58.0,0,-0.3,0,0,25846,52124,scan chains stitched again by clock leaf after the tree; 5063 hold buffers in place of 12312 at span 8 and 5216 in place of 11313 at span 32 (run 006)
 007,8b0f732,sign-off (whole),+83.6,0,+4.9,0,0,25666,52114,first whole sign-off: 25 checks pass; mutants 73% and record fail; electrical open on 53 unbuffered ports; drop 0.86% at 60.3 mW (run 007)
 008,eceadd1,sign-off (whole; SIGNOFF PASS),+80.4,0,+1.7,0,0,25695,52630,SIGNOFF PASS with 27 checks; port buffers and the extended bench; record written to runs/signoff.csv; own checks pass; drop 0.83% at 60.3 mW (run 008)
+020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
+021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
