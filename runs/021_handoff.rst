@@ -18,8 +18,8 @@ The GDS, LEF, netlist and SPEF come from the final layout, the Liberty models
 of each mode at SS and FF each from a session of its own with the mode's
 constraints less their ``set_driving_cell`` lines, and each mode's SDC from a
 session that reads the constraints on the final database and writes them out,
-so that they need no helper of the sign-off command. After the layout, the
-views and their check took 49 s.
+so that they source none of the sign-off command's SDC procedures. After the
+layout, the views and their check took 49 s.
 
 Two views needed more than a copy. The merged GDS held 254 top cells, the
 block and 253 library cells that it does not use, which a chip merge would
