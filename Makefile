@@ -362,7 +362,7 @@ views-check:
 	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
 	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
 	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
-	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/$(mode).sdc \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
 	      $(foreach corner,$(HANDOFF_CORNERS),--model $(mode) $(corner) $(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib)) \
 	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(HANDOFF_DIR)/check --jobs 4 \
 	    --layout-timer "$(PNR) $(PNR_FLAGS)" --model-timer "$(STA) -no_init -exit" \

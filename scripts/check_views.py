@@ -278,6 +278,9 @@ def run_timing(command, environment, log):
     slacks = {}
     for line in text.splitlines():
         words = line.split()
+        if words[:3] in (["worst", "slack", "max"], ["worst", "slack", "min"]) and len(words) == 4:
+            slacks[("worst", words[2])] = float(words[3])
+            continue
         if len(words) >= 3 and words[0] == "PORT":
             if words[2] == "missing":
                 raise ViewError(f"{log}: no port {words[1]}")
@@ -353,6 +356,46 @@ def check_models(arguments, failures):
             failures.append(f"port {port} is timed in no mode")
 
 
+# Each written mode file must time the final layout with its parasitics as
+# the block's own constraints do, which find their reference pins as read.
+# Both run in the layout's timer, which passes clock edges through the clock
+# gates that scan holds open, as the sign-off timing does.
+def check_mode_sdcs(arguments, failures):
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    libraries = dict(arguments.libs)
+    sdcs = dict(arguments.sdc)
+    jobs = []
+    for mode, written in arguments.sdc_view:
+        if mode not in sdcs or arguments.sdc_corner not in libraries:
+            raise ViewError(f"written constraints {written}: no constraints for {mode} or libraries for {arguments.sdc_corner}")
+        for kind, sdc in (("own", sdcs[mode]), ("written", written)):
+            environment = {"VIEW_DATABASE": arguments.database, "VIEW_LIBS": libraries[arguments.sdc_corner],
+                           "VIEW_NETLIST": "", "VIEW_TOP": arguments.top,
+                           "VIEW_SPEF": arguments.spef, "VIEW_SDC": str(sdc), "VIEW_PORTS": ""}
+            jobs.append(((mode, kind), arguments.layout_timer.split() + [str(arguments.timing_script)], environment,
+                         work / f"{mode}_{kind}_sdc.log"))
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = dict(zip([job[0] for job in jobs], pool.map(lambda job: run_timing(*job[1:]), jobs)))
+
+    print()
+    print(f"Written constraints against the block's own, worst slack on the final database with parasitics at "
+          f"{arguments.sdc_corner}, within {arguments.tolerance:g} ps")
+    print(f"  {'Mode':<6} {'Check':<6} {'Own (ps)':>10} {'Written (ps)':>13}")
+    for mode, _ in arguments.sdc_view:
+        for check, side in (("setup", "max"), ("hold", "min")):
+            own = results[(mode, "own")].get(("worst", side))
+            written = results[(mode, "written")].get(("worst", side))
+            if own is None or written is None:
+                failures.append(f"{mode} {check}: no worst slack reported")
+                continue
+            mark = ""
+            if abs(own - written) > arguments.tolerance:
+                failures.append(f"{mode} {check}: written constraints give {written:.1f} ps, the block's own {own:.1f} ps")
+                mark = "  out of tolerance"
+            print(f"  {mode:<6} {check:<6} {own:>10.1f} {written:>13.1f}{mark}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the hand-off views to the layout.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -369,6 +412,9 @@ def main():
     parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "FILE"))
     parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "LIBERTY"))
     parser.add_argument("--ports", default="", help="PORT:CLOCK ... compared in each model")
+    parser.add_argument("--sdc-view", nargs=2, action="append", default=[], metavar=("MODE", "FILE"),
+                        help="written constraints, timed against the mode's own")
+    parser.add_argument("--sdc-corner", default="ss")
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps between model and layout")
     parser.add_argument("--work", default="build/seqx/handoff/check")
     parser.add_argument("--jobs", type=int, default=4)
@@ -385,6 +431,10 @@ def main():
                     and arguments.layout_timer and arguments.model_timer):
                 raise ViewError("timing models need --netlist, --database, --ports and both timers")
             check_models(arguments, failures)
+        if arguments.sdc_view:
+            if not (arguments.database and arguments.spef and arguments.layout_timer):
+                raise ViewError("written constraints need --database, --spef and the layout timer")
+            check_mode_sdcs(arguments, failures)
     except (ViewError, OSError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"VIEWS FAIL {error}")
         return 1

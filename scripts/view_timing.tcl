@@ -17,7 +17,11 @@ if {$::env(VIEW_DATABASE) eq ""} {
 if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 }
+# The block's own constraints find the clock tree's arrivals as they are read.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # One line a port and check: setup and hold slack at an input, the latest
 # and earliest clock-to-output at an output. An untimed port says none.
