@@ -280,7 +280,10 @@ when any of the following does not hold:
   ports and the clock-to-output at a sample of output ports agree within 2 ps
   between the timing model, read by a second timer through a wrapper netlist,
   and the final database with its parasitics, under the same clocks,
-  uncertainty, derates, loads and zero port delays.
+  uncertainty, derates, loads and zero port delays;
+* at SS, each written mode file gives the same worst setup and hold slack on
+  the final database with its parasitics as the block's own constraints,
+  within 2 ps.
 
 The sample holds one or two ports of every interface and of both scan clocks.
 Run 021 records the check and two inputs that it was seen to fail on.
@@ -305,6 +308,15 @@ The hand-off rests on the points below.
   carries the case analysis of ``scan_en`` through the scan flops leaves those
   paths untimed on the netlist, so the models can only be more pessimistic
   than such a timer.
+* The written SDC of each mode names for every port budget the register clock
+  pin nearest the mean clock arrival, found by a timer that passes clock edges
+  through the clock gates that scan holds open. A timer that passes no edge
+  through such a gate finds other pins, and times the ``shift`` ports with up
+  to 21 ps more hold slack (OpenSTA).
+* Timed with the hand-off SPEF, the path from ``scan_in[2]`` to its first scan
+  flop misses hold at SS by a fraction of a picosecond in every mode, where
+  the sign-off's own extraction passes it (run 021). A chip team that times
+  flat with the hand-off SPEF will see it.
 * The BIST simulation ran on the final netlist without annotated delays, with
   the kit's cell models and the project's macro models.
 * ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked

@@ -19,7 +19,7 @@ of each mode at SS and FF each from a session of its own with the mode's
 constraints less their ``set_driving_cell`` lines, and each mode's SDC from a
 session that reads the constraints on the final database and writes them out,
 so that they source none of the sign-off command's SDC procedures. After the
-layout, the views and their check took 49 s.
+layout, the views took about 1 minute and their check 23 s.
 
 Two views needed more than a copy. The merged GDS held 254 top cells, the
 block and 253 library cells that it does not use, which a chip merge would
@@ -65,7 +65,33 @@ clock latency counts only with propagated clocks, and that their
 clock-to-output arcs take the derate at the reader, so the check's
 constraints keep both, as the integration notes ask of the chip.
 
-The check was seen to fail on four bad inputs:
+Each written mode file was then timed on the final database with its
+parasitics against the block's own constraints::
+
+   Written constraints against the block's own, worst slack on the final database with parasitics at ss, within 2 ps
+     Mode   Check    Own (ps)  Written (ps)
+     func   setup        72.4          72.4
+     func   hold         -0.3          -0.3
+     shift  setup       811.7         811.7
+     shift  hold         -0.3          -0.3
+     bist   setup        72.4          72.4
+     bist   hold         -0.3          -0.3
+
+The first write-out read the constraints before the parasitics. The port
+budgets take their reference pin from the clock tree as the constraints are
+read, so that file named other pins and gave 9 ps less hold slack in func
+(-9.7 against -0.3 ps). The mode files are now written after the parasitics
+are read. Compared in the open timer, which passes no clock edge through a
+clock gate that scan holds open, the shift file still differs by 21 ps of
+hold (28.9 against 7.8 ps), so the check runs in the layout's timer and the
+integration notes name the difference.
+
+The worst hold slack of -0.3 ps above, at SS on the flow's own parasitics,
+lies on ``scan_in[2]`` into ``u_literal_buffer.read_data[98]``. Run 008's
+sign-off, which extracts its own parasitics, gave +1.7 ps. This run did not
+repeat the sign-off timing.
+
+The check was seen to fail on five bad inputs:
 
 =============================================  ==========================================================
 Bad input                                      Finding
@@ -78,6 +104,8 @@ The merged GDS before the top-cell cleanup     the GDS has the top cells NAND2xp
                                                not seqx alone
 The SS model of ``func`` compared at FF        6 findings, up to 225 ps (clock-to-output of
                                                ``m_axis_tvalid``, 531.4 against 306.4 ps)
+The func file written before the parasitics    func hold: written constraints give -9.7 ps, the block's
+                                               own -0.3 ps
 =============================================  ==========================================================
 
 4. Memory BIST on the final netlist
