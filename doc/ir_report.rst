@@ -14,9 +14,9 @@ current, so the limit is 2.4% (16.8 mV) at the analysed peak, which is the bar
 that the sign-off drop check applies. The block is one flat level and takes the
 whole limit.
 
-Every figure below comes from the sign-off run named above each table, which
-ran the power and drop checks on the final layout. The tables and maps are
-written by ``make ir-maps`` from that run's output (section 6).
+Every figure below comes from one sign-off run of the power and drop checks on
+the final layout, which the sentence before each table names. The tables and
+maps are written by ``make ir-maps`` from that run's output (section 6).
 
 -------
 2. Load
