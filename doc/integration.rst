@@ -118,9 +118,9 @@ Clock         Frequency           Reset and its use
 Each reset is asserted asynchronously, without its clock, and released
 through a reset synchronizer in the block on the second rising edge of its
 clock after the pin rises (the third when the pin rises close to an edge), so
-the clock must run for the logic to leave reset. An access is accepted from
-the first cycle after that edge, as SEQX Ports and Registers, section 5,
-gives for each port. In scan shift, ``test_mode`` and ``scan_en`` are high and
+the clock must run for the logic to leave reset. The first cycle in which
+each port can take a transfer is given in SEQX Ports and Registers, section 5.
+In scan shift, ``test_mode`` and ``scan_en`` are high and
 the reset synchronizers follow their pins. The clock insertion delay of each
 port register is inside the Liberty models (section 9), which the chip's
 clock tree must balance against.
