@@ -22,6 +22,11 @@ BENCH_FILES      := $(sort $(wildcard tb/*.sv))
 FLOW_SDC         := constraints/flow.sdc
 MODE_SDC         := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
+# Reserved M7 bands: the middle 50 tracks of every 150, widened by half a
+# wire on each side, as the floorplan blocks them
+M7_BAND_PERIOD   := 9.6
+M7_BAND          := 3.200 6.368
+
 # Parameter overrides for synthesis experiments only (NAME=VALUE ...); the
 # design's own values are the RTL defaults, which sign-off also reads.
 SYNTH_PARAMETERS :=
@@ -77,7 +82,7 @@ SIGNOFF_OUT      := build/signoff
 
 export DESIGN FLOW_HOME SIGNOFF_HOME PLATFORM_DIR LIB_DIR LEF_DIR
 export TECH_LEF SC_LEF MACRO_LEF MACRO_LIB LIB_SS LIB_TT LIB_FF DONT_USE_CELLS
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST
+export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND
 export PNR PNR_FLAGS PNR_THREADS OPENROAD OPENROAD_FLAGS KLAYOUT STA PYTHON
 
 # Project checks of scan, reset, BIST, clock tree and drop
@@ -273,9 +278,125 @@ slvt-share: synth
 .PHONY: signoff
 signoff: gds bumps-check power-views
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
+
+# =============================================================================
+# Drop report
+# =============================================================================
+
+# The maps and tables of doc/ir_report.rst come from one sign-off run that
+# holds power and ir, the whole one by default, and name it as given.
+IR_MAP_RUN       ?= $(SIGNOFF_OUT)/$(DESIGN)
+IR_RUN_NAME      ?=
+IR_LEVELS_DIR    := $(BUILD_DIR)/ir_levels
+IR_TABLES_DIR    := doc/ir_report
+# Each feed point is a square as wide as the M9 strap under it.
+IR_SOURCE_UM     := 1.6
+
+# Power and drop alone, in a folder of their own
+.PHONY: ir-drop
+ir-drop: power-views bumps-check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --out $(SIGNOFF_OUT)/ir
+
+# The drop of each grid layer, from the solver's heat maps on the run's own
+# database, power and feed points
+.PHONY: ir-levels
+ir-levels:
+	@for file in layout/final.odb power/instances.tsv report.json; do \
+	  [ -f $(IR_MAP_RUN)/$$file ] || { echo "no $(IR_MAP_RUN)/$$file: make ir-drop or signoff"; exit 1; }; \
+	done
+	rm -rf $(IR_LEVELS_DIR) && mkdir -p $(IR_LEVELS_DIR)
+	macros=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' signoff/$(DESIGN).limits.toml); \
+	for net in VDD VSS; do \
+	  sources=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{l} {x} {y}" for l, x, y in tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]]))' $(BUMP_LIST) $$net); \
+	  IR_DATABASE=$(IR_MAP_RUN)/layout/final.odb IR_POWER=$(IR_MAP_RUN)/power/instances.tsv IR_NET=$$net \
+	  IR_VOLTS=$(IR_SUPPLY_V) IR_SOURCES="$$sources" IR_SOURCE_SIZE=$(IR_SOURCE_UM) IR_MACRO_MW="$$macros" \
+	  IR_OUT=$(IR_LEVELS_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(OPENROAD_FLAGS) scripts/ir_levels.tcl > $(IR_LEVELS_DIR)/$$net.log 2>&1 || true; \
+	  grep -q '^IR LEVELS DONE' $(IR_LEVELS_DIR)/$$net.log || { tail -5 $(IR_LEVELS_DIR)/$$net.log; exit 1; }; \
+	  grep -E '^(IR LEVELS|Worstcase IR drop)' $(IR_LEVELS_DIR)/$$net.log; \
+	done
+
+.PHONY: ir-maps
+ir-maps:
+	@[ -n "$(IR_RUN_NAME)" ] || { echo "name the run that the figures come from: IR_RUN_NAME='run NNN'"; exit 1; }
+	$(MAKE) --no-print-directory ir-levels
+	$(PYTHON) scripts/ir_maps.py $(IR_MAP_RUN) --def $(IR_MAP_RUN)/layout/final.def --bumps $(BUMP_LIST) \
+	    --limits signoff/$(DESIGN).limits.toml --levels $(IR_LEVELS_DIR) --supply $(IR_SUPPLY_V) \
+	    --scale $(IR_LOAD_SCALE) --limit $(IR_LIMIT_PCT) --run-name "$(IR_RUN_NAME)" \
+	    --images doc/images --tables $(IR_TABLES_DIR)
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+HANDOFF_DIR      := $(BUILD_DIR)/handoff
+HANDOFF_MODES    := func shift bist
+HANDOFF_CORNERS  := ss ff
+
+# Ports whose model figures are compared with the layout, with the clock of
+# their zero port delay; one or two of each interface and of both scan clocks
+VIEW_PORTS       := seq_valid:clk seq_data[0]:clk lit_data[255]:clk dict_valid:clk m_axis_tready:clk \
+                    seq_ready:clk lit_ready:clk dict_ready:clk m_axis_tvalid:clk m_axis_tdata[255]:clk \
+                    apb_psel:apb_pclk apb_pwdata[0]:apb_pclk apb_pready:apb_pclk apb_prdata[0]:apb_pclk \
+                    tms:tck tdi:tck tdo:tck \
+                    scan_in[0]:clk scan_out[0]:clk scan_in[15]:apb_pclk scan_out[15]:apb_pclk
+VIEW_TOLERANCE_PS := 2
+
+# GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC of each
+# mode, then their check against the layout
+.PHONY: handoff
+handoff: gds
+	$(MAKE) -f flow/layout.mk handoff-views HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory views-check
+
+.PHONY: views-check
+views-check:
+	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef --gds $(HANDOFF_DIR)/seqx.gds \
+	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
+	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
+	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
+	      $(foreach corner,$(HANDOFF_CORNERS),--model $(mode) $(corner) $(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib)) \
+	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(HANDOFF_DIR)/check --jobs 4 \
+	    --layout-timer "$(PNR) $(PNR_FLAGS)" --model-timer "$(STA) -no_init -exit" \
+	    > $(HANDOFF_DIR)/check_views.log 2>&1 && status=0 || status=$$?; \
+	cat $(HANDOFF_DIR)/check_views.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
+
+# =============================================================================
+# Release
+# =============================================================================
+
+# From a clean checkout: no uncommitted change, no untracked file that a
+# wildcard could pick up, and an empty build folder. The layout is built from
+# the RTL, then each step below runs, even after one fails, and any failure
+# fails the release.
+RELEASE_STEPS    := signoff-release own-checks handoff
+
+.PHONY: release
+release:
+	@[ -z "$$(git status --porcelain)" ] \
+	  || { git status --short; echo "release: commit or remove these files first"; exit 1; }
+	$(MAKE) --no-print-directory clean
+	status=0; \
+	$(MAKE) --no-print-directory gds bumps-check power-views || { echo "release: build failed"; status=1; }; \
+	for step in $(RELEASE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
+	done; \
+	echo "release: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $$(git rev-parse --short HEAD)"; exit $$status
+
+# The release bars: nothing may stand open in the pending lists.
+.PHONY: signoff-release
+signoff-release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
 
 .PHONY: validate
 validate:
