@@ -105,3 +105,31 @@ proc check_stage {{legal 1}} {
   }
   puts "check: constraints, macros and supplies clean"
 }
+
+# Fails the stage on global route overflow, after the router has written its
+# congestion report: each entry there is a gcell edge over the capacity left
+# by the layer adjustments. The router writes no report for a route without
+# overflow, so the stale one is removed before each route.
+proc check_congestion {report} {
+  if {![file exists $report]} {
+    puts "check: global route overflow 0 tracks (no congestion report)"
+    return
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set entries [regexp -all {violation type:} $text]
+  set edges 0
+  set tracks 0
+  foreach {match usage over} [regexp -all -inline {usage:(\d+) congestion:(\d+)} $text] {
+    incr edges
+    incr tracks $over
+  }
+  if {$entries == 0 || $edges != $entries} {
+    error "check: $report has $entries entries, $edges of them with an overflow figure"
+  }
+  puts "check: global route overflow $tracks tracks on $edges gcell edges, listed in $report"
+  if {$tracks > 0} {
+    error "check: global route overflow of $tracks tracks"
+  }
+}

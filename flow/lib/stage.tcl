@@ -71,6 +71,19 @@ proc open_stage {name {clock_tree 0}} {
   set_wire_values
 }
 
+# Each threshold voltage's implant needs fillers of its own.
+proc place_fillers {} {
+  global vt_flavors filler_cells
+  set fillers {}
+  foreach flavor $vt_flavors {
+    foreach filler $filler_cells {
+      lappend fillers ${filler}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fillers
+  global_connect
+}
+
 proc save_stage {name} {
   global layout_dir
   file mkdir $layout_dir

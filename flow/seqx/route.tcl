@@ -12,15 +12,24 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # -----------------------------------------------------------------------------
 # Global route and repair
 # -----------------------------------------------------------------------------
-global_route -congestion_report_file $layout_dir/6_congestion.rpt -allow_congestion
+# The router is let finish over congestion so that its report is written,
+# and the stage then fails on any overflow.
+set congestion_report $layout_dir/6_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion
+check_congestion $congestion_report
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
 detailed_placement
 check_placement
 global_connect
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
+file delete $congestion_report
+global_route -end_incremental
+check_congestion $congestion_report
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -28,15 +37,7 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $layout_dir/6_route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 0
 
-# Each threshold voltage's implant needs fillers of its own.
-set fillers {}
-foreach flavor $vt_flavors {
-  foreach filler $filler_cells {
-    lappend fillers ${filler}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-global_connect
+place_fillers
 check_antennas
 
 # -----------------------------------------------------------------------------
