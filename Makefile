@@ -127,7 +127,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout
 # =============================================================================
 
-LAYOUT_STAGES    := floorplan pdn scan place cts route finish gds images
+LAYOUT_STAGES    := floorplan pdn scan place cts route eco finish gds images
 
 .PHONY: $(LAYOUT_STAGES)
 $(LAYOUT_STAGES): $(SYNTH_NETLIST)
@@ -265,9 +265,11 @@ ci:
 # every one runs, and any failure fails the target.
 OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
 
+# The share is taken from the final netlist that sign-off reads, since
+# repair swaps cells after synthesis.
 .PHONY: slvt-share
-slvt-share: synth
-	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) --max 32
+slvt-share: finish
+	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --max 32
 
 .PHONY: signoff
 signoff: gds bumps-check power-views

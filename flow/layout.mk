@@ -31,13 +31,14 @@ run_stage         = mkdir -p $(LAYOUT_DIR) && \
 # Stages
 # =============================================================================
 
-.PHONY: floorplan pdn scan place cts route finish gds views images
+.PHONY: floorplan pdn scan place cts route eco finish gds views images
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
 scan:      $(LAYOUT_DIR)/3_scan.odb
 place:     $(LAYOUT_DIR)/4_place.odb
 cts:       $(LAYOUT_DIR)/5_cts.odb
 route:     $(LAYOUT_DIR)/6_route.odb
+eco:       $(LAYOUT_DIR)/6_eco.odb
 finish:    $(LAYOUT_DIR)/6_final.odb
 gds:       $(LAYOUT_DIR)/6_final.gds views
 views:     $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
@@ -60,7 +61,11 @@ $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl
 	$(call run_stage,route,6_route)
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_route.odb $(FLOW_DIR)/finish.tcl
+# Repair on extracted parasitics, then legalize and route what changed
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_route.odb $(FLOW_DIR)/eco.tcl
+	$(call run_stage,eco,6_eco)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(FLOW_DIR)/finish.tcl
 	$(call run_stage,finish,6_final)
 
 # Macros have no GDS in the kit and stay as their LEF views.

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-open_stage 6_route 1
+open_stage 6_eco 1
 
 # -----------------------------------------------------------------------------
 # Extraction and timing
@@ -13,9 +13,7 @@ open_stage 6_route 1
 save_stage 6_final
 write_sdc $layout_dir/6_final.sdc
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/6_final.spef
+read_extraction $layout_dir/6_final.spef
 
 check_stage
 report_stage 6_final

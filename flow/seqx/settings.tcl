@@ -109,3 +109,9 @@ set filler_cells            {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DE
 set hold_margin             10
 set m8_resistance           8.4e-3
 set m9_resistance           8.9e-3
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+set eco_setup_margin        10
+set eco_hold_margin         5

@@ -5,6 +5,6 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/seqx/settings.tcl
 # The clock report in lib/ is a script of its own, run by the checks.
-foreach library {checks pins reports scan stage} {
+foreach library {checks eco pins reports scan stage} {
   source $flow_dir/lib/$library.tcl
 }
