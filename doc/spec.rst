@@ -642,6 +642,36 @@ SEQX Ports and Registers, section 4. When the request drops after a grant, the
 core releases the macros, empties the literal buffer and marks the dictionary
 not loaded, because BIST has overwritten both.
 
+6.7 Clock tree
+~~~~~~~~~~~~~~
+
+The ``clk`` port enters on the south edge at mid-width (x = 147.3 um), so the
+tree's reach to the east and west corners is about equal. The trunk runs north
+through the standard-cell band, which holds every register, and reaches the
+macro row through the three pin channels, where each macro's clock pin sits at
+the north end of its pin edge. The literal banks in the south-west corner are
+reached from the band beside them.
+
+Each stage clock gate is placed at the centre of the registers on its gated
+clock before the tree is built, so that its branch starts among them. The
+macros' clock pins hang on leaves of the register tree. Their arrival is
+reported against the mean arrival of the registers that launch into them and
+capture from them. Every trunk net, from the port to the inputs of the leaf
+buffers, is routed with double width and double spacing, which halves its
+resistance and keeps neighbours off it. Leaf nets use the default rule. The
+figures below are from run 011, at the slow corner before routing.
+
+=====================================  ===========================
+Figure                                 Run 011
+=====================================  ===========================
+Clock gates                            28
+Gated share of ``clk`` registers       80.5% (7,640 of 9,493)
+Insertion delay at the registers       286 to 316 ps
+Skew at the registers                  29.7 ps
+Macro clock against its registers      14 to 24 ps earlier
+Trunk nets with the wide rule          185
+=====================================  ===========================
+
 ------------
 7. Floorplan
 ------------
