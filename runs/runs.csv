@@ -7,3 +7,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 006,654c4b8,6_final,+58.0,0,-0.3,0,0,25846,52124,scan chains stitched again by clock leaf after the tree; 5063 hold buffers in place of 12312 at span 8 and 5216 in place of 11313 at span 32 (run 006)
 007,8b0f732,sign-off (whole),+83.6,0,+4.9,0,0,25666,52114,first whole sign-off: 25 checks pass; mutants 73% and record fail; electrical open on 53 unbuffered ports; drop 0.86% at 60.3 mW (run 007)
 008,eceadd1,sign-off (whole; SIGNOFF PASS),+80.4,0,+1.7,0,0,25695,52630,SIGNOFF PASS with 27 checks; port buffers and the extended bench; record written to runs/signoff.csv; own checks pass; drop 0.83% at 60.3 mW (run 008)
+011,926b781,6_route (fails on overflow),+79.6 (baseline),0,-1.3 SS / +1.3 FF (baseline),195,,25712,,route stage fails on 195 tracks of global route overflow; ECO stage repairs the SS hold miss on the baseline but stops on overflow; clock tree by query (run 011)
