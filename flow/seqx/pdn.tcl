@@ -54,7 +54,7 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_
 # Cut pitches keep the upper via arrays within the deck's cut spacing. V6
 # gets one column of four cuts on the narrow M7 straps.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4} -min_width_layers {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}

@@ -15,7 +15,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # own tree by location once the flops have their places.
 set_dont_touch [get_nets scan_en]
 set_disable_timing [get_ports scan_en]
+# Density band under the macro row, for global placement only: fixed taps
+# lie under it, which detailed placement would count as misplaced.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set ram_bottom [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_ram} {
+    set ram_bottom [expr {min($ram_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set band [create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$ram_bottom - $place_band_depth}] \
+  [expr {[$core xMax] / double($dbu)}] $ram_bottom] -max_density $place_band_density]
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+odb::dbBlockage_destroy $band
 
 # -----------------------------------------------------------------------------
 # Scan chains by location

@@ -7,7 +7,8 @@ open_stage 5_cts 1
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $min_routing_layer-M3 $pin_layer_adjustment
+set_global_routing_layer_adjustment M4-$max_routing_layer $upper_layer_adjustment
 
 # -----------------------------------------------------------------------------
 # Global route and repair

@@ -66,9 +66,12 @@ set m6_strap_spacing        0.096
 set m6_strap_pitch          5.4
 set m6_macro_pitch          10.8
 set m6_regfile_pitch        2.7
-set m5_strap_width          0.12
+set m5_strap_width          0.216
 set m5_strap_spacing        0.072
-set m5_strap_pitch          5.4
+# Each M5 pair over the cells is fed from the rails by V2 to V4 stacks at every
+# row, whose M3 and M4 pads block horizontal tracks in the strap's column, so
+# the pairs stand 10.8 um apart and the stacks keep minimum-width pads on track.
+set m5_strap_pitch          10.8
 set m5_macro_width          0.216
 set m5_regfile_pitch        2.7
 set tap_distance            25
@@ -89,6 +92,10 @@ set scan_en_buffer          BUFx4_ASAP7_75t_L
 # Placement
 # -----------------------------------------------------------------------------
 set place_density           0.62
+# Below the macro row the window banks' buses turn from the pin channels into
+# the logic, so the global placer holds that band to a lower density.
+set place_band_depth        15.0
+set place_band_density      40
 set place_seed              1
 set port_buffer             BUFx2_ASAP7_75t_L
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
@@ -104,7 +111,9 @@ set setup_margin            10
 set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_layer         M4
-set routing_adjustment      0.25
+# M2 and M3 keep room for pin access; the upper layers carry long wires only.
+set pin_layer_adjustment    0.25
+set upper_layer_adjustment  0.10
 set filler_cells            {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set hold_margin             10
 set m8_resistance           8.4e-3
