@@ -252,6 +252,12 @@ module seqx_tb;
   longint  seq_accept_cycle [SEQ_MAX];
   bit      seq_idle         [SEQ_MAX];
   bit      seq_wait         [SEQ_MAX];
+  int      seq_latency      [SEQ_MAX];
+
+  // Cycle from which the drivers may offer an entry, for directed timing
+  longint  seq_release      [SEQ_MAX];
+  longint  lit_release      [LIT_MAX];
+  longint  lit_accept_cycle [LIT_MAX];
 
   // Per frame
   int         frame_count = 0;
@@ -370,6 +376,7 @@ module seqx_tb;
   // Ready outputs must stay low while the bench holds the engine off them
   bit     hold_inputs_closed = 0;
   longint dict_first_accept = -1;
+  longint dict_offer_first  = -1;
   longint seq_first_accept  = -1;
 
   // ==========================================================================
@@ -971,8 +978,15 @@ module seqx_tb;
       line_segment[i] = -1;
       line_done[i]    = -1;
     end
-    for (int i = 0; i < SEQ_MAX; i++)
+    for (int i = 0; i < SEQ_MAX; i++) begin
       seq_accept_cycle[i] = -1;
+      seq_latency[i]      = -1;
+      seq_release[i]      = 0;
+    end
+    for (int i = 0; i < LIT_MAX; i++) begin
+      lit_accept_cycle[i] = -1;
+      lit_release[i]      = 0;
+    end
     for (int i = 0; i < FRAME_MAX; i++) begin
       frame_first_beat[i] = -1;
       frame_last_beat[i]  = -1;
@@ -1134,6 +1148,7 @@ module seqx_tb;
           fail($sformatf("frame %0d: a byte of sequence %0d left before the sequence was accepted", f, lat_seq));
         if (measure_latency && seq_idle[lat_seq]) begin
           latency = int'(cycle - seq_accept_cycle[lat_seq]);
+          seq_latency[lat_seq] = latency;
           latency_count++;
           if (verbose)
             $display("latency %0d: frame %0d sequence %0d (LL %0d ML %0d offset %0d) at position %0d", latency, f,
@@ -1190,8 +1205,12 @@ module seqx_tb;
       last_accepted = seq_next;
       seq_next++;
     end
-    if (lit_valid && lit_ready === 1'b1)
+    if (lit_valid && lit_ready === 1'b1) begin
+      lit_accept_cycle[lit_next] = cycle;
       lit_next++;
+    end
+    if (dict_valid && dict_offer_first < 0)
+      dict_offer_first = cycle;
     if (dict_valid && dict_ready === 1'b1) begin
       if (dict_first_accept < 0)
         dict_first_accept = cycle;
@@ -1229,7 +1248,7 @@ module seqx_tb;
     end
 
     if (!seq_valid || seq_ready === 1'b1) begin
-      if (seq_next < seq_stop && !gap(RNG_SEQ, seq_gap_pct) && sequence_may_go(seq_next)) begin
+      if (seq_next < seq_stop && cycle >= seq_release[seq_next] && !gap(RNG_SEQ, seq_gap_pct) && sequence_may_go(seq_next)) begin
         seq_offer <= 1'b1;
         seq_data  <= seq_word[seq_next][71:0];
         seq_last  <= seq_word[seq_next][72];
@@ -1240,7 +1259,7 @@ module seqx_tb;
     end
 
     if (!lit_valid || lit_ready === 1'b1) begin
-      if (lit_next < lit_stop && !gap(RNG_LIT, lit_gap_pct)) begin
+      if (lit_next < lit_stop && cycle >= lit_release[lit_next] && !gap(RNG_LIT, lit_gap_pct)) begin
         lit_offer <= 1'b1;
         lit_data  <= lit_word[lit_next][255:0];
         lit_bytes <= lit_word[lit_next][261:256];
@@ -1785,21 +1804,189 @@ module seqx_tb;
     check_case_errors(0, frame_count);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Macro activity
+  // --------------------------------------------------------------------------
+
+  // The macro models count their own accesses by instance path. Between clock
+  // edges the counts are turned into one bit per instance and cycle.
+  localparam int ACTIVITY_MAX = 1 << 19;
+
+  bit     activity_on = 0;
+  int     ram_index     [string];
+  int     regfile_index [string];
+  longint ram_reads_seen      [string];
+  longint ram_writes_seen     [string];
+  longint regfile_reads_seen  [string];
+  longint regfile_writes_seen [string];
+  logic [7:0] ram_read_mask      [ACTIVITY_MAX];
+  logic [7:0] ram_write_mask     [ACTIVITY_MAX];
+  logic [7:0] regfile_read_mask  [ACTIVITY_MAX];
+  logic [7:0] regfile_write_mask [ACTIVITY_MAX];
+  longint     activity_first = -1;
+  longint     activity_last  = -1;
+  real        activity_first_ns;
+
+  function automatic int instance_bit(ref int index [string], input string path);
+    if (!index.exists(path)) begin
+      if (index.num() >= 8)
+        fail($sformatf("more than eight macros of one type count accesses: %s", path));
+      index[path] = index.num();
+    end
+    return index[path];
+  endfunction
+
+  function automatic logic [7:0] access_mask(ref int index [string], ref longint seen [string],
+                                             ref longint unsigned count [string]);
+    logic [7:0] mask;
+    longint     step;
+    mask = '0;
+    foreach (count[path]) begin
+      if (!seen.exists(path))
+        seen[path] = 0;
+      step = longint'(count[path]) - seen[path];
+      if (step > 1)
+        fail($sformatf("%s counted %0d accesses in one cycle", path, step));
+      if (step == 1)
+        mask[instance_bit(index, path)] = 1'b1;
+      seen[path] = longint'(count[path]);
+    end
+    return mask;
+  endfunction
+
+  always @(negedge clk) begin
+    logic [7:0] ram_reads;
+    logic [7:0] ram_writes;
+    logic [7:0] regfile_reads;
+    logic [7:0] regfile_writes;
+    ram_reads      = access_mask(ram_index, ram_reads_seen, fakeram7_256x256_counts::reads);
+    ram_writes     = access_mask(ram_index, ram_writes_seen, fakeram7_256x256_counts::writes);
+    regfile_reads  = access_mask(regfile_index, regfile_reads_seen, fakeregfile_128x64_counts::reads);
+    regfile_writes = access_mask(regfile_index, regfile_writes_seen, fakeregfile_128x64_counts::writes);
+    if (activity_on && cycle < ACTIVITY_MAX) begin
+      if (activity_first < 0) begin
+        activity_first    = cycle;
+        activity_first_ns = $realtime - clk_period / 2.0;
+      end
+      activity_last = cycle;
+      ram_read_mask[cycle]      = ram_reads;
+      ram_write_mask[cycle]     = ram_writes;
+      regfile_read_mask[cycle]  = regfile_reads;
+      regfile_write_mask[cycle] = regfile_writes;
+    end
+  end
+
+  function automatic int window_cycles(ref logic [7:0] mask [ACTIVITY_MAX], input int index, input longint first,
+                                       input longint last);
+    int count;
+    count = 0;
+    for (longint c = first; c <= last; c++)
+      count += mask[c][index];
+    return count;
+  endfunction
+
+  // Accesses per cycle over cycles first to last. The window banks are the
+  // 256x256 macros that frames wrote, and the other ones the dictionary banks.
+  function automatic void activity_figures(input longint first, input longint last);
+    logic [7:0] window_banks;
+    int         window_reads;
+    int         window_writes;
+    int         dictionary_accesses;
+    int         literal_reads;
+    int         literal_writes;
+    int         short_reads;
+    int         no_write;
+    int         reads;
+    longint     cycles;
+
+    if (first < activity_first || last > activity_last || last <= first)
+      fail($sformatf("sustained window, cycles %0d to %0d, lies outside the sampled cycles %0d to %0d",
+                     first, last, activity_first, activity_last));
+    window_banks = '0;
+    for (longint c = activity_first; c <= activity_last; c++)
+      window_banks |= ram_write_mask[c];
+    if ($countones(window_banks) != 4 || regfile_index.num() != 4)
+      fail($sformatf("%0d window banks written and %0d literal banks accessed, not 4 and 4",
+                     $countones(window_banks), regfile_index.num()));
+
+    window_reads        = 0;
+    window_writes       = 0;
+    dictionary_accesses = 0;
+    literal_reads       = 0;
+    literal_writes      = 0;
+    short_reads         = 0;
+    no_write            = 0;
+    for (longint c = first; c <= last; c++) begin
+      reads = $countones(ram_read_mask[c] & window_banks);
+      window_reads        += reads;
+      window_writes       += $countones(ram_write_mask[c] & window_banks);
+      dictionary_accesses += $countones((ram_read_mask[c] | ram_write_mask[c]) & ~window_banks);
+      literal_reads       += $countones(regfile_read_mask[c]);
+      literal_writes      += $countones(regfile_write_mask[c]);
+      short_reads         += (reads < 2);
+      no_write            += (ram_write_mask[c] & window_banks) == '0;
+    end
+    cycles = last - first + 1;
+    $display("sustained window: cycles %0d to %0d (%0d cycles)", first, last, cycles);
+    $display("window banks: %0.3f reads and %0.3f writes per cycle, %0d cycles with fewer than 2 reads, %0d without a write",
+             real'(window_reads) / cycles, real'(window_writes) / cycles, short_reads, no_write);
+    $display("literal banks: %0.3f reads and %0.3f writes per cycle (%0.3f accesses)",
+             real'(literal_reads) / cycles, real'(literal_writes) / cycles, real'(literal_reads + literal_writes) / cycles);
+    $display("dictionary banks: %0d accesses", dictionary_accesses);
+    foreach (ram_index[path])
+      if (window_banks[ram_index[path]])
+        $display("  %s: %0.3f reads and %0.3f writes per cycle", path,
+                 real'(window_cycles(ram_read_mask, ram_index[path], first, last)) / cycles,
+                 real'(window_cycles(ram_write_mask, ram_index[path], first, last)) / cycles);
+    foreach (regfile_index[path])
+      $display("  %s: %0.3f reads and %0.3f writes per cycle", path,
+               real'(window_cycles(regfile_read_mask, regfile_index[path], first, last)) / cycles,
+               real'(window_cycles(regfile_write_mask, regfile_index[path], first, last)) / cycles);
+    if (short_reads > 0 || no_write > 0)
+      fail($sformatf("sustained window below the peak of 2 window reads and 1 write every cycle: %0d cycles with fewer reads, %0d without a write",
+                     short_reads, no_write));
+  endfunction
+
   // Peak workload with the output always ready
   // R2: its frames are longer than the window, so lines wrap, and each frame
-  // starts on window lines that the one before it wrote
+  // starts on window lines that the one before it wrote. The sustained window
+  // runs over the last frame's matches, from the first full beat of the first
+  // one to that of the match before the last, whose passes keep reading while
+  // the window's last beats leave.
   task automatic test_workload();
+    int     f;
+    int     s;
+    int     first_line;
+    int     last_line;
+    longint first;
+    longint last;
+
     start_case("workload");
     ready_mode      = READY_HIGH;
     seq_wait_mode   = WAIT_FRAME;
     measure_latency = 1;
+    activity_on     = 1;
     lit_stop = lit_count;
     wait_cycles(16);
     run_frames(frame_count, frame_budget(0, frame_count));
     check_case_errors(0, frame_count);
-    rate_figure(KIND_LITERAL, 0, "literal_bytes_per_cycle", 1);
-    rate_figure(KIND_COPY, FULL_RATE_OFFSET, "copy_bytes_per_cycle", 1);
+    rate_figure(KIND_LITERAL, 0, "literal_bytes_per_cycle", 0);
+    rate_figure(KIND_COPY, FULL_RATE_OFFSET, "copy_bytes_per_cycle", 0);
     latency_figure();
+
+    f = frame_count - 1;
+    s = frame_seq_first[f] + 1;
+    first_line = (frame_base[f] + seq_pos[s] + seq_ll(s) + 31) / 32;
+    s = frame_seq_first[f] + frame_seq_count[f] - 2;
+    last_line = (frame_base[f] + seq_pos[s] + seq_ll(s) + seq_ml(s)) / 32 - 1;
+    first = line_done[first_line];
+    last  = line_done[last_line];
+    activity_figures(first, last);
+    $display("sustained window: %0.3f bytes per cycle", 32.0 * (last_line - first_line + 1) / (last - first + 1));
+    if (last - first != last_line - first_line)
+      fail($sformatf("sustained window: %0d lines in %0d cycles", last_line - first_line + 1, last - first + 1));
+    sustained_start_ns = activity_first_ns + (first - activity_first) * clk_period;
+    sustained_end_ns   = activity_first_ns + (last - activity_first) * clk_period;
     $display("FIGURE sustained_start_ns %0.1f", sustained_start_ns);
     $display("FIGURE sustained_end_ns %0.1f", sustained_end_ns);
   endtask
@@ -1911,20 +2098,23 @@ module seqx_tb;
     long_gaps   = 0;
     ready_mode  = READY_FIXED;
     ready_fixed = 1'b0;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 8; i++) begin
       issue_frames(queued + i + 1);
       while (seq_next < seq_stop)
         @(posedge clk);
       wait_cycles(30);
       check_status_bit(STATUS_RUNNING, 1'b1, $sformatf("with %0d frames held at the output", i + 1));
-
-      // The core takes no set while the held frames run
-      if (i == 7) begin
-        write_register(REG_COMMIT, 32'h1);
-        wait_cycles(200);
-        expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with eight frames held at the output");
-      end
     end
+
+    // The core takes no set while the held frames run, and the last two
+    // frames wait at the port once the request has reached the core
+    write_register(REG_COMMIT, 32'h1);
+    wait_cycles(apb_cycles(1) + 4);
+    issue_frames(queued + 10);
+    wait_cycles(200);
+    expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with eight frames held at the output");
+    if (seq_next != frame_seq_first[queued + 8])
+      fail($sformatf("%0d of the ten frames started while a commit waited behind eight", seq_next - frame_seq_first[queued]));
     ready_fixed = 1'b1;
     wait_frames(frame_count, 2000);
     commit(1'b0, 1'b1);
@@ -2105,7 +2295,90 @@ module seqx_tb;
     seq_wait_mode = WAIT_EVERY;
     lit_stop = lit_count;
     run_frames(frame_count, 4 * frame_budget(first, frame_count));
+
+    // Slow literal beats: two of 32 bytes before the first sequence and the
+    // last one 20 cycles after it, then a second beat that comes late
+    seq_wait_mode = WAIT_NONE;
+    gen_begin();
+    gen_sequence(32, 0, 32'd0);
+    gen_sequence(40, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 2, 20, 0, "LL 32 with its last beat in cycle 20");
+
+    gen_begin();
+    gen_sequence(5, 0, 32'd0);
+    gen_sequence(50, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -1, 1, 20, 0, "LL 5 with the second beat in cycle 20");
+
+    // A frame's last sequence, alone and after an idle wait
+    gen_begin();
+    gen_sequence(20, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 1, 0, 0, "LL 20 alone in its frame");
+    check_last_sequence(f);
+
+    gen_begin();
+    gen_sequence(40, 0, 32'd0);
+    gen_sequence(12, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    timed_frame(f, -2, 2, 0, 40, "LL 40, then LL 12 last in cycle 40");
+    check_last_sequence(f);
     latency_figure();
+  endtask
+
+  localparam int LAST_SEQUENCE_LATENCY = 9;
+
+  // Offer frame f on a fixed schedule around cycle 0, in which its first
+  // sequence must be accepted. Its literal beats follow each other from cycle
+  // first_beat, except that beat late_beat and those after it wait for cycle
+  // late_cycle. With last_cycle above 0 the last sequence waits for that cycle.
+  task automatic timed_frame(input int f, input int first_beat, input int late_beat, input int late_cycle,
+                             input int last_cycle, input string name);
+    longint zero;
+    longint expected;
+    int     first_seq;
+    int     last_seq;
+    int     beat;
+
+    first_seq = frame_seq_first[f];
+    last_seq  = first_seq + frame_seq_count[f] - 1;
+    beat      = frame_lit_first[f];
+    wait_frames(f, frame_budget(0, f));
+    while (idle_cycles < 8)
+      @(posedge clk);
+    zero = cycle + 8;
+    for (int b = 0; b < frame_lit_count[f]; b++)
+      lit_release[beat + b] = zero + ((b < late_beat) ? first_beat : late_cycle) - 1;
+    seq_release[first_seq] = zero - 1;
+    if (last_cycle > 0)
+      seq_release[last_seq] = zero + last_cycle - 1;
+    issue_frames(f + 1);
+    wait_frames(f + 1, 1000);
+
+    // The schedule must have held, or the case measured something else
+    for (int b = 0; b < frame_lit_count[f]; b++) begin
+      expected = zero + ((b < late_beat) ? first_beat + b : late_cycle + b - late_beat);
+      if (lit_accept_cycle[beat + b] != expected)
+        fail($sformatf("%s: literal beat %0d accepted in cycle %0d, not %0d", name, b, lit_accept_cycle[beat + b] - zero,
+                       expected - zero));
+    end
+    if (seq_accept_cycle[first_seq] != zero || (last_cycle > 0 && seq_accept_cycle[last_seq] != zero + last_cycle))
+      fail($sformatf("%s: first and last sequences accepted in cycles %0d and %0d", name, seq_accept_cycle[first_seq] - zero,
+                     seq_accept_cycle[last_seq] - zero));
+    if (seq_latency[first_seq] < 0 || seq_latency[first_seq] > LATENCY_LIMIT)
+      fail($sformatf("%s: latency %0d cycles", name, seq_latency[first_seq]));
+    $display("latency %0d: %s", seq_latency[first_seq], name);
+  endtask
+
+  // The specification's latency for a frame's last sequence, whose line the
+  // frame end closes
+  task automatic check_last_sequence(input int f);
+    int s;
+    s = frame_seq_first[f] + frame_seq_count[f] - 1;
+    if (seq_latency[s] < 0 || seq_latency[s] > LAST_SEQUENCE_LATENCY)
+      fail($sformatf("frame %0d: its last sequence had latency %0d, above %0d", f, seq_latency[s], LAST_SEQUENCE_LATENCY));
+    $display("latency %0d: last sequence of frame %0d (LL %0d)", seq_latency[s], f, seq_ll(s));
   endtask
 
   // A second pass over earlier frames, with the same expectations
@@ -2776,10 +3049,15 @@ module seqx_tb;
     int          b;
     int          c;
     int          d;
+    int          e;
     int          f;
     int          first;
+    int          counted;
+    int          last;
     int          lines;
     longint      load_done;
+    longint      offered;
+    longint      requested;
     logic [31:0] data;
 
     start_case("smoke");
@@ -2915,6 +3193,148 @@ module seqx_tb;
     restart_at_frame(first);
     run_frames(frame_count, frame_budget(first, frame_count));
     check_case_errors(first, frame_count);
+
+    // Case 6: a load, a commit and the commit after apb_presetn alone, each
+    // requested while one-sequence frames are offered in every cycle
+    counted = first;
+    first = frame_count;
+    // Each hand-over to the work process is a step of the same time slot, so
+    // the generation lets a clock edge pass now and then
+    for (int i = 0; i < 800; i++) begin
+      gen_begin();
+      gen_sequence(32, 0, 32'd0);
+      gen_end(1'b0, 1'b1, f);
+      if (i % 32 == 31)
+        @(posedge clk);
+    end
+    seq_wait_mode = WAIT_NONE;
+    issue_frames(frame_count);
+
+    wait_frames(first + 40, 2000);
+    gen_dictionary(8, e);
+    dict_offer_first  = -1;
+    dict_first_accept = -1;
+    dict_next = e;
+    dict_stop = e + 8;
+    if (seq_next >= seq_stop)
+      fail("the frames ran out before the dictionary load");
+    for (int limit = 0; dict_first_accept < 0; limit++) begin
+      @(posedge clk);
+      if (limit == 2000)
+        fail($sformatf("the dictionary load waited 2000 cycles while frames kept starting, %0d of them", seq_next - frame_seq_first[first]));
+    end
+    offered = dict_offer_first;
+    last = last_started(first, offered);
+    check_no_start(first, offered, dict_first_accept - 1, "the first dictionary line");
+    check_interlock_bound("dictionary load", offered, last, dict_first_accept, 2);
+    wait_dictionary(2000);
+    dict_first = e;
+
+    wait_frames(chk_frame + 40, 2000);
+    write_register(REG_COMMIT, 32'h1);
+    requested = cycle;
+    check_commit_bound(first, requested, apb_cycles(1) + 4, "COMMIT write", 32'h2);
+
+    // The request rises once the APB side's reset synchronizer lets go, so it
+    // may reach the core up to four apb_pclk cycles after the pin
+    wait_frames(chk_frame + 40, 2000);
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    requested = cycle;
+    check_commit_bound(first, requested, apb_cycles(4) + 4, "apb_presetn", 32'h2);
+    cfg_enable = 0;
+    cfg_length = 0;
+    cfg_rep = '{32'd1, 32'd4, 32'd8};
+
+    wait_frames(frame_count, frame_budget(first, frame_count));
+    check_case_errors(counted, frame_count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Load and commit bounds
+  // --------------------------------------------------------------------------
+
+  localparam real APB_PERIOD_NS = 10.0;
+
+  function automatic int apb_cycles(input int count);
+    return int'($ceil(count * APB_PERIOD_NS / clk_period));
+  endfunction
+
+  // Frame g started in the cycle that accepted its first sequence
+  function automatic longint frame_start(input int g);
+    return seq_accept_cycle[frame_seq_first[g]];
+  endfunction
+
+  function automatic int last_started(input int first, input longint by_cycle);
+    int last;
+    last = -1;
+    for (int g = first; g < frame_count && frame_start(g) >= 0; g++)
+      if (frame_start(g) <= by_cycle)
+        last = g;
+    if (last < 0)
+      fail($sformatf("no frame started by cycle %0d", by_cycle));
+    return last;
+  endfunction
+
+  task automatic check_no_start(input int first, input longint after, input longint through, input string what);
+    for (int g = first; g < frame_count; g++)
+      if (frame_start(g) > after && frame_start(g) <= through)
+        fail($sformatf("frame %0d started in cycle %0d, while %s waited from cycle %0d to %0d", g, frame_start(g), what,
+                       after, through));
+  endtask
+
+  task automatic check_interlock_bound(input string what, input longint requested, input int last, input longint done,
+                                       input int after_tlast);
+    longint tlast;
+    tlast = frame_last_beat[last];
+    if (tlast < 0 || done > tlast + after_tlast)
+      fail($sformatf("%s requested in cycle %0d went in cycle %0d, after the bound of cycle %0d (tlast of frame %0d + %0d)",
+                     what, requested, done, tlast + after_tlast, last, after_tlast));
+    $display("interlock: %s requested in cycle %0d, went in cycle %0d, %0d cycles; the bound is tlast + %0d = cycle %0d",
+             what, requested, done, done - requested, after_tlast, tlast + after_tlast);
+  endtask
+
+  // A commit requested mid-stream: the frames started by the time the core
+  // sees the request finish, no frame starts until the set is taken in the
+  // cycle after the last one's tlast beat, and COMMIT bit 0 has cleared four
+  // apb_pclk cycles later. The core sees the request at most delay cycles
+  // after written (one apb_pclk cycle and three clk cycles after a write).
+  task automatic check_commit_bound(input int first, input longint written, input int delay, input string what,
+                                    input logic [31:0] expected);
+    longint      reached;
+    longint      tlast;
+    longint      resumed;
+    int          last;
+    logic [31:0] data;
+
+    if (seq_next >= seq_stop)
+      fail($sformatf("the frames ran out before the commit after %s", what));
+    reached = written + delay;
+    while (cycle <= reached)
+      @(posedge clk);
+    last = last_started(first, reached);
+    wait_frames(last + 1, 2000);
+    tlast = frame_last_beat[last];
+    resumed = -1;
+    while (resumed < 0 && cycle < tlast + 2000) begin
+      @(posedge clk);
+      if (last + 1 < frame_count && frame_start(last + 1) >= 0)
+        resumed = frame_start(last + 1);
+    end
+    if (resumed < 0)
+      fail($sformatf("no frame started within 2000 cycles of the commit after %s", what));
+    check_no_start(first, reached, tlast + 1, {"the commit after ", what});
+    while (cycle < tlast + 1 + apb_cycles(4))
+      @(posedge clk);
+    read_register(REG_COMMIT, data);
+    if (data !== expected)
+      fail($sformatf("COMMIT reads %08h four apb_pclk cycles after the set was due in cycle %0d, after %s", data, tlast + 1, what));
+    $display("interlock: commit after %s in cycle %0d, set due in cycle %0d (tlast of frame %0d + 1), %0d cycles later, next frame in cycle %0d",
+             what, written, tlast + 1, last, tlast + 1 - written, resumed);
   endtask
 
   int near_offsets [8] = '{128, 256, 129, 127, 160, 96, 132, 384};
