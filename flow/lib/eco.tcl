@@ -40,7 +40,7 @@ proc cell_snapshot {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
       }
     }
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
@@ -49,21 +49,33 @@ proc cell_snapshot {} {
 }
 
 # Removes the wires of every net with a pin on a cell that was added,
-# removed, resized or moved between the two snapshots, so that the router
-# wires them again; returns the number of nets.
+# removed, resized or moved between the two snapshots, and of every net that
+# a kept cell's pin joined or left, so that the router wires them again;
+# returns the number of nets. A kept flop whose data pin was rebuffered keeps
+# the wires of its clock.
 proc unroute_touched_nets {before after} {
   set block [ord::get_db_block]
   set touched [dict create]
   dict for {name cell} $after {
     if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]} {
-      foreach net [lindex $cell 3] {
+      foreach {pin net} [lindex $cell 3] {
         dict set touched $net 1
+      }
+    } else {
+      set old_nets [lindex [dict get $before $name] 3]
+      foreach {pin net} [lindex $cell 3] {
+        if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
+          dict set touched $net 1
+          if {[dict exists $old_nets $pin]} {
+            dict set touched [dict get $old_nets $pin] 1
+          }
+        }
       }
     }
   }
   dict for {name cell} $before {
-    if {![dict exists $after $name] || [lindex [dict get $after $name] 3] ne [lindex $cell 3]} {
-      foreach net [lindex $cell 3] {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $cell 3] {
         dict set touched $net 1
       }
     }

@@ -123,4 +123,4 @@ set m9_resistance           8.9e-3
 # ECO
 # -----------------------------------------------------------------------------
 set eco_setup_margin        10
-set eco_hold_margin         5
+set eco_hold_margin         2
