@@ -169,8 +169,8 @@ could be shown are kept below.
 ====  ==================================  =========  ==================================  ======================  ========================
 ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
 ====  ==================================  =========  ==================================  ======================  ========================
-A1    Idle engine, literal beats of 32    serious    A pass reads only the lines that    ``latency``             fixed, case not yet in
-      and 32 bytes before the sequence               the aligner holds, and waits only                           the testbench
+A1    Idle engine, literal beats of 32    serious    A pass reads only the lines that    ``latency``             fixed, 8 cycles in the
+      and 32 bytes before the sequence               the aligner holds, and waits only                           case, 9 with LL = 5
       and a last beat of 8 bytes 20                  while it holds none from the
       cycles after it. Sequence 1 (LL =              pointer on. A pass ending at lane
       32, ML = 0) counted as crossing                31 reads one line, and a piece
@@ -181,24 +181,25 @@ A1    Idle engine, literal beats of 32    serious    A pass reads only the lines
       so, after the first fix, did the               (specification 4.3). The latency
       sequence behind it (LL = 35 from               conditions are those of the
       lane 5), for 27 cycles.                        requirement.
-A2    One-sequence frames offered every   moderate   An offered load or a commit         ``interlock``           fixed, case not yet in
-      cycle kept a frame running in                  request in the core holds new                               the testbench
+A2    One-sequence frames offered every   moderate   An offered load or a commit         ``interlock``           fixed, load at T + 2,
+      cycle kept a frame running in                  request in the core holds new                               commits at T + 1
       every cycle, so a dictionary load              first sequences at the port, so
       and a commit, the automatic one                the started frames finish and the
       after ``apb_presetn`` included,                load or commit follows two cycles
       never went.                                    after the last ``m_axis_tlast``
                                                      beat (specification 5.5).
-A3    The latency table gave 8 cycles     minor      The frame end closes the line one   ``latency``             fixed in the
-      for a frame's last sequence, but               cycle after the last pass, so the                           specification
+A3    The latency table gave 8 cycles     minor      The frame end closes the line one   ``latency``             fixed, 9 cycles
+      for a frame's last sequence, but               cycle after the last pass, so the                           measured
       its line is closed by the frame                row reads 9 (specification 4.5).
       end one slot later, which gives 9.
-A4    ``m_axis_tready`` also drives the   minor      The budget table gives 420 ps to    timing check of the     fixed in the
-      enables of the eight output                    the gate enables, four gate levels  constraints             specification
-      buffer clock gates, whose setup is             from the port (specification
-      about 50 ps, so the stated 445 ps              9.3).
-      share was too large there.
-A5    ``tdo`` is launched on the falling  minor      The table gives 4.9 ns from the     timing check of the     fixed in the
-      edge of ``tck``, so it has about               falling edge (specification 9.3).   constraints             specification
-      4.9 ns of the 20 ns period, not
-      the 14.9 ns stated.
+A4    ``m_axis_tready`` also drives the   minor      The budget table gives about 250    timing of the           fixed in the
+      enables of the eight output                    ps to the gate enables, whose       constraints, run 011    specification,
+      buffer clock gates, whose setup is             clock arrives about 170 ps before                           +79.6 ps at SS
+      about 50 ps, so the stated 445 ps              the port registers' (specification
+      share was too large there.                     9.3). The constraints time it as
+                                                     written.
+A5    ``tdo`` is launched on the falling  minor      The table gives 4.9 ns from the     timing of the           fixed in the
+      edge of ``tck``, so it has about               falling edge (specification 9.3).   constraints, run 011    specification,
+      4.9 ns of the 20 ns period, not                The constraints time it as                                  +4.75 ns at SS
+      the 14.9 ns stated.                            written.
 ====  ==================================  =========  ==================================  ======================  ========================

@@ -770,6 +770,15 @@ copy rotator in the centre under the macro channels, and the merge and output
 slice in the east beside the ``m_axis`` pins. The dictionary loader, the
 registers, the TAP and the BIST controller sit along the south edge.
 
+The window banks' buses turn from the pin channels into the logic in the
+15 um band just below the macro row, where the copy path is densest. Global
+placement holds that band to 40% cell density, against 62% elsewhere, so
+that the turning wires find horizontal tracks. The band is a placement
+setting only and is removed before legalization, because taps stand under it.
+Global routing keeps 25% of the capacity of M2 and M3 for pin access and 10%
+on M4 to M7, which carry only long wires, and the routing stage fails on any
+overflow against that capacity.
+
 7.3 Pins and layers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -824,8 +833,11 @@ feed points lie on those M9 straps. M8 and M9 carry no signals, so their
 density costs no routing. M7 holds one pair in the middle of each free stretch
 between two reserved bands, and M6 and M5 straps and the M1 and M2 rails
 complete the grid. Over the 256x256 macros M6 is half as dense as over the
-cells, leaving tracks for the signals that leave the pin channels, and wider M5
-straps cross the macros' M4 supply pins. The straps are listed below, with the
+cells, leaving tracks for the signals that leave the pin channels, and the M5
+straps cross the macros' M4 supply pins. The rails reach each M5 strap by a
+V2 to V4 stack at every row, whose M3 and M4 pads block horizontal tracks in
+the strap's column. The M5 pairs therefore stand 10.8 um apart, and the
+stacks keep minimum-width pads on the M3 and M4 tracks. The straps are listed below, with the
 pitch between two straps of one net.
 
 =========  ==========  ==========  ==========  ======================================
@@ -837,8 +849,8 @@ M7         vertical    0.288       9.6         free stretches between reserved b
 M6         horizontal  0.288       5.4         cells
 M6         horizontal  0.288       10.8        256x256 macros
 M6         horizontal  0.288       2.7         128x64 macros
-M5         vertical    0.12        5.4         cells
-M5         vertical    0.216       5.4         256x256 macros
+M5         vertical    0.216       10.8        cells
+M5         vertical    0.216       10.8        256x256 macros
 M5         vertical    0.216       2.7         128x64 macros
 M2, M1     horizontal  0.018       0.54        cell rows
 =========  ==========  ==========  ==========  ======================================
@@ -872,13 +884,13 @@ The drop of each level at the sizing load is derived as follows.
   12 mA x 1.57 / 2 pi x (ln(37 / 5) - 1/2) = 4.5 mV.
 * V7 to V5 and M7, M6 and M5, over a 256x256 macro (2.8 uA/um2 at its
   estimate). Each strap carries the current of its own stripe to the next
-  layer's straps: M5 over 10.8 um to M6 gives 0.5 mV, M6 over 9.6 um to M7
+  layer's straps: M5 over 10.8 um to M6 gives 1.0 mV, M6 over 9.6 um to M7
   0.5 mV and M7 over 6.25 um to M8 0.2 mV. The V5 arrays (four cuts) add
-  0.5 mV and the V6 arrays 0.6 mV, so the level takes 2.3 mV. Over the cells
-  it takes 1.4 mV.
+  1.0 mV and the V6 arrays 0.6 mV, so the level takes 3.3 mV. Over the cells
+  it takes 2.0 mV.
 * V4 to V1 and the rails. M1 and M2 together give 28 ohm/um of rail, which
-  drops 0.1 mV between two M5 straps, and each V2 to V4 stack of about
-  20 ohm adds 0.1 mV.
+  drops 0.4 mV between two M5 straps 10.8 um apart, and each V2 to V4 stack
+  of about 20 ohm adds 0.2 mV.
 
 The budget is shared between the levels as below, and each level's derived
 drop lies within its share.
@@ -887,9 +899,9 @@ drop lies within its share.
 Level                                                     Share  At peak   Derived
 ========================================================  =====  ========  ==========
 M9 and M8 straps, from the bump to the farthest point     40%    6.7 mV    4.5 mV
-V7 to V5 stacks and M7, M6 and M5 straps                  30%    5.0 mV    2.3 mV
-V4 to V1 stacks and M2 and M1 rails                       30%    5.0 mV    0.2 mV
-Total                                                     100%   16.8 mV   7.0 mV
+V7 to V5 stacks and M7, M6 and M5 straps                  30%    5.0 mV    3.3 mV
+V4 to V1 stacks and M2 and M1 rails                       30%    5.0 mV    0.6 mV
+Total                                                     100%   16.8 mV   8.4 mV
 ========================================================  =====  ========  ==========
 
 8.4 Power views
@@ -946,7 +958,7 @@ Ports                                  Budget  Internal share
 ``seq_*``, ``lit_*`` inputs            400 ps  545 ps to the register
 ``seq_ready``, ``lit_ready``           400 ps  500 ps from the flop
 ``dict_*`` inputs, ``m_axis_tready``   500 ps  445 ps to the register
-``m_axis_tready`` to clock gates       500 ps  420 ps to the gate enable
+``m_axis_tready`` to clock gates       500 ps  about 250 ps to the gate enable
 ``dict_ready``, ``m_axis_*`` outputs   500 ps  400 ps from the flop
 ``apb_*``                              4 ns    5.9 ns of the 10 ns period
 ``tms``, ``tdi``                       5 ns    14.9 ns of the 20 ns period
@@ -959,8 +971,11 @@ stream register's and those of the eight output buffer entries. It never
 reaches the data inputs of the 290 flops of the stream register. An entry's
 enable is four gate levels from the port (stream free, bypass, push and the
 entry select), and the gate's enable setup at SS is about 50 ps against 25 ps
-for a flop (kit Liberty, ``ICGx1_ASAP7_75t_L``), which leaves 420 ps for
-those paths. ``tdo`` is launched on the falling edge of ``tck``, so it has
+for a flop (kit Liberty, ``ICGx1_ASAP7_75t_L``). The gate's clock pin sits
+above the leaves of the tree and is reached about 170 ps before the port
+registers, so its enable must settle that much earlier. Those paths keep
+1000 - 500 - 170 - 30 - 50 = 250 ps, and run 011 measured 252 ps with
++79.6 ps of slack at SS. ``tdo`` is launched on the falling edge of ``tck``, so it has
 half the period, 10 ns less its 5 ns budget and the launching flop.
 
 9.4 Exceptions
@@ -1002,7 +1017,10 @@ Run               Content
                   offsets above 64 with interleaved literal runs, so that two
                   window banks are read and one written every cycle, with
                   ``m_axis_tready`` high. Measures throughput and gives the
-                  activity for power.
+                  activity for power. Over the sustained window it counts
+                  the macro accesses from the macro models and fails unless
+                  two window banks are read and one is written in every
+                  cycle.
 ``offsets``       Copies at every offset from 1 to 96 starting at every lane,
                   offsets around each line distance of SEQX Copy Sources, and
                   offsets up to 32,768 with window wrap over two frames.
@@ -1032,11 +1050,16 @@ Run               Content
                   after BIST.
 ``short``         Short sequences sharing lines, the empty frame, frames
                   without literals and last beats with 0 to 32 bytes.
-``latency``       The cases of section 4.5 on an idle engine. Measures the
-                  latency.
+``latency``       The cases of section 4.5 on an idle engine, and slow
+                  literal beats: beats of 32 and 32 bytes before a sequence
+                  of LL = 32 with the last beat 20 cycles later, and a first
+                  sequence of LL = 5 whose second beat comes late. Measures
+                  the latency.
 ``interlock``     A frame started during a dictionary load, a load started
-                  while a first sequence waits, and a commit at the same time
-                  as a frame start.
+                  while a first sequence waits, a commit at the same time as
+                  a frame start, and a load, a COMMIT and the automatic
+                  commit after ``apb_presetn`` offered among one-sequence
+                  frames on every cycle, each held to its bound.
 ================  ==========================================================
 
 Runs that measure a figure print it as a FIGURE line, and the sign-off limits
