@@ -2391,6 +2391,7 @@ module seqx_tb;
         fail("timeout reading counters");
     end
     check_counters(ERR_OFFSET, 60, 30, "after sixty frames");
+    commit_clear_during_frame();
   endtask
 
   // Wait until the pending commit is through, without judging equality
@@ -2591,6 +2592,8 @@ module seqx_tb;
     test_mode = 1'b0;
     tap_reset_logic();
     check_idcode(idcode, "after test mode");
+
+    core_reset_in_test_mode();
   endtask
 
   // The synchronizer holds the TAP in reset for two edges, and the first edge
@@ -2765,6 +2768,11 @@ module seqx_tb;
     check_status_bit(STATUS_LOADED, 1'b0, "after BIST");
     check_counters(ERR_DICT_MISSING | frame_errors[f - 1] | frame_errors[waited], 4,
                    1 + frame_tuser[f - 1] + frame_tuser[waited], "after BIST");
+
+    literals_during_request();
+    dictionary_during_grant();
+    bist_start_before_grant();
+    bist_run_length();
   endtask
 
   // ==========================================================================
@@ -2926,6 +2934,231 @@ module seqx_tb;
     wait_cycles(cycles);
     #(clk_period * 0.25);
     ready_fixed = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Literal port during a BIST request
+  // ==========================================================================
+
+  // A BIST request closes the literal port to frames that have not started,
+  // also while an earlier frame still waits at a stalled output.
+  task automatic literals_during_request();
+    logic [3:0] captured;
+    int         f;
+    int         g;
+    int         held;
+
+    gen_begin();
+    gen_sequence(20, 0, 32'd0);
+    gen_end(1'b0, 1'b1, f);
+    gen_random_frame(900, 0, 1'b0, 60, 1'b1, g);
+
+    ready_mode  = READY_FIXED;
+    ready_fixed = 1'b0;
+    lit_gap_pct = 0;
+    issue_frames(f + 1);
+    wait_cycles(60);
+    if (seq_next != seq_stop || lit_next != lit_stop || chk_frame != f)
+      fail("bench: the held frame was not taken in whole");
+
+    tap_shift_ir(IR_MBIST, captured);
+    wait_cycles(20);
+    held     = lit_next;
+    lit_stop = frame_lit_first[g] + frame_lit_count[g];
+    wait_cycles(200);
+    if (lit_next != held)
+      fail($sformatf("%0d literal beats of a frame that has not started were taken during a BIST request", lit_next - held));
+
+    ready_fixed = 1'b1;
+    wait_frames(f + 1, 2000);
+    wait_grant(1'b1, "BIST request behind a stalled output");
+    if (lit_next != held)
+      fail("literal beats of a frame that has not started were taken before the grant");
+    tap_shift_ir(IR_BYPASS, captured);
+    dict_loaded = 0;
+    ready_mode  = READY_HIGH;
+    issue_frames(g + 1);
+    wait_frames(g + 1, frame_budget(g, g + 1));
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // In test mode the reset synchronizers follow their pins: the engine runs
+  // with rst_n high and resets while it is low.
+  task automatic core_reset_in_test_mode();
+    int f;
+
+    test_mode = 1'b1;
+    wait_cycles(4);
+    gen_random_frame(1500, 0, 1'b0, 60, 1'b1, f);
+    run_frames(f + 1, frame_budget(f, f + 1));
+
+    gen_random_frame(2500, 0, 1'b0, 60, 1'b1, f);
+    issue_frames(f + 1);
+    wait_position(f, 500, 20000);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    dict_loaded = 0;
+    wait_cycles(2);
+    if (seq_ready !== 1'b0 || lit_ready !== 1'b0 || dict_ready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("rst_n in test mode: outputs not low two edges later (seq %b lit %b dict %b tvalid %b)",
+                     seq_ready, lit_ready, dict_ready, m_axis_tvalid));
+    wait_cycles(4);
+    test_mode = 1'b0;
+    gen_random_frame(1500, 0, 1'b0, 60, 1'b1, f);
+    restart_at_frame(f);
+    issue_frames(f + 1);
+    wait_cycles(2);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_frames(f + 1, frame_budget(f, f + 1));
+  endtask
+
+  // ==========================================================================
+  // BIST grant and start
+  // ==========================================================================
+
+  // The dictionary stays loaded while the macros are granted, and is marked
+  // not loaded only when the request drops.
+  task automatic dictionary_during_grant();
+    logic [31:0] data;
+    logic [3:0]  captured;
+    int          d;
+
+    configure(32'd1, 32'd64, 32'd9, 32'd10, 32'd11, 1'b1);
+    gen_dictionary(2, d);
+    load_dictionary(d, 2, 1'b1);
+    check_status_bit(STATUS_LOADED, 1'b1, "before the BIST request");
+
+    tap_shift_ir(IR_MBIST, captured);
+    wait_grant(1'b1, "BIST request with a dictionary loaded");
+    hold_inputs_closed = 1;
+    wait_snapshot();
+    read_register(REG_STATUS, data);
+    if (data[STATUS_GRANTED] !== 1'b1 || data[STATUS_LOADED] !== 1'b1)
+      fail($sformatf("STATUS reads %08h with the macros granted, expected the dictionary still loaded", data));
+    hold_inputs_closed = 0;
+
+    tap_shift_ir(IR_BYPASS, captured);
+    dict_loaded = 0;
+    wait_cycles(100);
+    check_status_bit(STATUS_LOADED, 1'b0, "after the granted request dropped");
+  endtask
+
+  // A start bit set before the grant starts the run once the grant arrives.
+  task automatic bist_start_before_grant();
+    logic [63:0] scanned;
+    logic [3:0]  captured;
+    int          f;
+    int          polls;
+
+    gen_random_frame(2000, 0, 1'b0, 60, 1'b1, f);
+    hold_frame_open(f);
+    wait_position(f, 200, 20000);
+    tap_shift_ir(IR_MBIST, captured);
+    tap_shift_dr(11, {53'b0, 10'h3FF, 1'b1}, scanned);
+    tap_shift_ir(IR_MBIST_STATUS, captured);
+    for (int i = 0; i < 3; i++) begin
+      tap_shift_dr(13, 64'h0, scanned);
+      if (scanned[2:0] !== 3'b000)
+        fail($sformatf("BIST status %04h while a frame still runs, expected no grant and no run", scanned[12:0]));
+    end
+
+    issue_frames(f + 1);
+    wait_frames(f + 1, frame_budget(f, f + 1));
+    polls = 0;
+    do begin
+      tap_shift_dr(13, 64'h0, scanned);
+      polls++;
+      if (polls > 400)
+        fail($sformatf("BIST started before the grant is not done: status %04h", scanned[12:0]));
+    end while (scanned[1] !== 1'b1);
+    if (scanned[12:3] !== 10'h000 || scanned[0] !== 1'b1 || scanned[2] !== 1'b0)
+      fail($sformatf("BIST started before the grant: status %04h (fail bits %03h)", scanned[12:0], scanned[12:3]));
+
+    tap_shift_ir(IR_MBIST, captured);
+    tap_shift_dr(11, {53'b0, 10'h3FF, 1'b0}, scanned);
+    tap_shift_ir(IR_BYPASS, captured);
+    dict_loaded = 0;
+    wait_cycles(100);
+    check_status_bit(STATUS_GRANTED, 1'b0, "after the run started before the grant");
+  endtask
+
+  // March C- makes ten passes over the 256 words of the larger macros, one
+  // operation a cycle, so done cannot be seen sooner than 2,560 cycles after
+  // start. The status polls shift two bits, so that they see done early.
+  task automatic bist_run_length();
+    logic [63:0] scanned;
+    logic [3:0]  captured;
+    longint      start_cycle;
+    int          polls;
+
+    tap_shift_ir(IR_MBIST, captured);
+    wait_grant(1'b1, "BIST request for the timed run");
+    hold_inputs_closed = 1;
+    tap_shift_ir(IR_MBIST, captured);
+    start_cycle = cycle;
+    tap_shift_dr(11, {53'b0, 10'h3FF, 1'b1}, scanned);
+    tap_shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      tap_shift_dr(2, 64'h0, scanned);
+      polls++;
+      if (polls > 400)
+        fail("timed BIST run not done");
+    end while (scanned[1] !== 1'b1);
+    if (cycle - start_cycle < 2560)
+      fail($sformatf("BIST done within %0d cycles of start, shorter than March C- over 256 words", cycle - start_cycle));
+    tap_shift_dr(13, 64'h0, scanned);
+    if (scanned[12:0] !== 13'h0003)
+      fail($sformatf("timed BIST run: status %04h, expected grant and done alone", scanned[12:0]));
+
+    tap_shift_ir(IR_MBIST, captured);
+    tap_shift_dr(11, {53'b0, 10'h3FF, 1'b0}, scanned);
+    tap_shift_ir(IR_BYPASS, captured);
+    hold_inputs_closed = 0;
+    dict_loaded = 0;
+    wait_cycles(100);
+  endtask
+
+  // ==========================================================================
+  // Commit with clear
+  // ==========================================================================
+
+  // A commit with clear that waits for a running frame still clears the
+  // counters and errors counted before it.
+  task automatic commit_clear_during_frame();
+    logic [31:0] errors;
+    logic [31:0] frames;
+    logic [31:0] error_frames;
+    int          f;
+
+    read_register(REG_FRAMES, frames);
+    if (frames < 2)
+      fail("bench: the counters must hold earlier frames before the commit with clear");
+    gen_random_frame(1500, 0, 1'b0, 60, 1'b1, f);
+    if (frame_errors[f] != 8'h00)
+      fail("bench: the frame under the commit must be free of errors");
+    hold_frame_open(f);
+    wait_position(f, 300, 20000);
+    write_register(REG_COMMIT, 32'h3);
+    wait_cycles(200);
+    expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with clear while a frame runs");
+    issue_frames(f + 1);
+    wait_frames(f + 1, frame_budget(f, f + 1));
+    commit_wait();
+
+    // The frame itself may end before or after the set is taken
+    wait_snapshot();
+    read_register(REG_ERRORS, errors);
+    read_register(REG_FRAMES, frames);
+    read_register(REG_ERROR_FRAMES, error_frames);
+    if (errors !== 32'h0 || error_frames !== 32'h0 || frames > 1)
+      fail($sformatf("after a commit with clear that waited for a frame: ERRORS %08h, FRAMES %0d, ERROR_FRAMES %0d",
+                     errors, frames, error_frames));
   endtask
 
 endmodule
