@@ -92,29 +92,44 @@ BIST_NETLIST     ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SYNTH_N
 # (window bank 2 is fail bit 2, literal bank 1 is fail bit 7)
 BIST_FAULTS      := u_window.g_schedule[2].,77,0,004 u_literal_buffer.g_bank[1].,5,1,080
 
-# March C- through the TAP on the netlist: a clean run, then one run for each
-# fault in a renamed run-time copy of the macro models, which must fail
-# exactly its own macro.
+# Renamed run-time copies of the macro models, for the fault wrappers
+BIST_MODELS      := $(foreach macro,$(MACROS),$(BIST_DIR)/faulty/$(macro)_model.sv)
+
+$(BIST_DIR)/faulty/%_model.sv: rtl/models/%.sv
+	mkdir -p $(dir $@)
+	sed "s/^module $*\b/module $*_model/" $< > $@.new
+	grep -q "^module $*_model\b" $@.new || { echo "$<: no module $*"; exit 1; }
+	mv $@.new $@
+
+# $(call bist_faults,FILE_LIST,OPTIONS,LOG_PREFIX): one run for each fault,
+# which must fail exactly its own macro
+bist_faults       = number=0; for fault in $(BIST_FAULTS); do \
+                      IFS=, read -r macro bit value expect <<< "$$fault"; number=$$((number + 1)); \
+                      echo "BIST with $$macro bit $$bit stuck at $$value"; \
+                      $(call run_bench,$(1),seqx_bist_tb,$(2) "+fault_macro=$$macro" \
+                          +fault_bit=$$bit +fault_value=$$value +expect_fail=$$expect,$(3)_$$number.log,BIST); \
+                    done
+
+# March C- through the TAP on the RTL, a clean run and the faulty runs. A
+# healthy macro never fails a read, so only these runs reach the read compare.
+.PHONY: bist-rtl
+bist-rtl: $(CELL_MODELS) $(BIST_MODELS)
+	mkdir -p $(BIST_DIR)/rtl
+	printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BIST_BENCH) > $(BIST_DIR)/rtl/clean.f
+	printf '%s\n' $(CELL_MODELS) $(BIST_MODELS) $(BIST_WRAPPERS) $(RTL_FILES) $(BIST_BENCH) > $(BIST_DIR)/rtl/faulty.f
+	@echo "BIST on the RTL"
+	@$(call run_bench,$(BIST_DIR)/rtl/clean.f,seqx_bist_tb,,$(BIST_DIR)/rtl/clean.log,BIST)
+	@$(call bist_faults,$(BIST_DIR)/rtl/faulty.f,,$(BIST_DIR)/rtl/fault)
+
+# The same on the netlist
 .PHONY: bist-gate
-bist-gate: $(CELL_MODELS)
+bist-gate: $(CELL_MODELS) $(BIST_MODELS) bist-rtl
 	@[ -f $(BIST_NETLIST) ] || { echo "no netlist $(BIST_NETLIST): make synth"; exit 1; }
-	mkdir -p $(BIST_DIR)/faulty
-	for macro in $(MACROS); do \
-	  sed "s/^module $$macro\b/module $${macro}_model/" rtl/models/$$macro.sv > $(BIST_DIR)/faulty/$${macro}_model.sv; \
-	  grep -q "^module $${macro}_model\b" $(BIST_DIR)/faulty/$${macro}_model.sv \
-	    || { echo "rtl/models/$$macro.sv: no module $$macro"; exit 1; }; \
-	done
 	printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/clean.f
-	printf '%s\n' $(CELL_MODELS) $(foreach macro,$(MACROS),$(BIST_DIR)/faulty/$(macro)_model.sv) \
-	    $(BIST_WRAPPERS) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/faulty.f
+	printf '%s\n' $(CELL_MODELS) $(BIST_MODELS) $(BIST_WRAPPERS) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/faulty.f
 	@echo "BIST on $(BIST_NETLIST)"
 	@$(call run_bench,$(BIST_DIR)/clean.f,seqx_bist_tb,$(SIM_GATE_OPTIONS),$(BIST_DIR)/clean.log,BIST)
-	@number=0; for fault in $(BIST_FAULTS); do \
-	  IFS=, read -r macro bit value expect <<< "$$fault"; number=$$((number + 1)); \
-	  echo "BIST with $$macro bit $$bit stuck at $$value"; \
-	  $(call run_bench,$(BIST_DIR)/faulty.f,seqx_bist_tb,$(SIM_GATE_OPTIONS) "+fault_macro=$$macro" \
-	      +fault_bit=$$bit +fault_value=$$value +expect_fail=$$expect,$(BIST_DIR)/fault_$$number.log,BIST); \
-	done
+	@$(call bist_faults,$(BIST_DIR)/faulty.f,$(SIM_GATE_OPTIONS),$(BIST_DIR)/fault)
 
 # =============================================================================
 # Clock tree
