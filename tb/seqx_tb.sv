@@ -3548,13 +3548,15 @@ module seqx_tb;
   // Commit with clear
   // ==========================================================================
 
-  // A commit with clear that waits for a running frame still clears the
-  // counters and errors counted before it.
+  // A commit with clear that waits for a running frame clears what was counted
+  // before it, once, and the next frame, held at the port until the set is
+  // taken, counts afresh.
   task automatic commit_clear_during_frame();
     logic [31:0] errors;
     logic [31:0] frames;
     logic [31:0] error_frames;
     int          f;
+    int          g;
 
     read_register(REG_FRAMES, frames);
     if (frames < 2)
@@ -3562,21 +3564,24 @@ module seqx_tb;
     gen_random_frame(1500, 0, 1'b0, 60, 1'b1, f);
     if (frame_errors[f] != 8'h00)
       fail("bench: the frame under the commit must be free of errors");
+    gen_begin();
+    gen_sequence(8, 8, 32'd0);
+    gen_end(1'b0, 1'b1, g);
     hold_frame_open(f);
     wait_position(f, 300, 20000);
     write_register(REG_COMMIT, 32'h3);
     wait_cycles(200);
     expect_register(REG_COMMIT, 32'h1, 32'h1, "COMMIT with clear while a frame runs");
-    issue_frames(f + 1);
-    wait_frames(f + 1, frame_budget(f, f + 1));
+    issue_frames(g + 1);
+    wait_frames(g + 1, frame_budget(f, g + 1));
     commit_wait();
 
-    // The frame itself may end before or after the set is taken
+    // The held frame itself may end before or after the set is taken
     wait_snapshot();
     read_register(REG_ERRORS, errors);
     read_register(REG_FRAMES, frames);
     read_register(REG_ERROR_FRAMES, error_frames);
-    if (errors !== 32'h0 || error_frames !== 32'h0 || frames > 1)
+    if (errors !== 32'(ERR_OFFSET) || error_frames !== 32'd1 || frames < 1 || frames > 2)
       fail($sformatf("after a commit with clear that waited for a frame: ERRORS %08h, FRAMES %0d, ERROR_FRAMES %0d",
                      errors, frames, error_frames));
   endtask
