@@ -3405,8 +3405,10 @@ module seqx_tb;
   // Test mode
   // ==========================================================================
 
-  // In test mode the reset synchronizers follow their pins: the engine runs
-  // with rst_n high and resets while it is low.
+  // In test mode the reset synchronizers follow their pins, so the engine runs
+  // with rst_n high and resets while it is low. Test mode ends before rst_n
+  // rises, so that the release takes the synchronizer's two edges that the
+  // reset checks expect.
   task automatic core_reset_in_test_mode();
     int f;
 
