@@ -202,3 +202,61 @@ A5    ``tdo`` is launched on the falling  minor      The table gives 4.9 ns from
       4.9 ns of the 20 ns period, not
       the 14.9 ns stated.
 ====  ==================================  =========  ==================================  ======================  ========================
+
+
+------------------------------------------
+5. Survivors that no testbench run catches
+------------------------------------------
+
+The mutant draws of run 010 left survivors that no sequence of port inputs
+can tell from the design. V1 to V6 sit in logic that no input reaches, so
+the requirement that every cell serves the function is not met there, and
+each is left to the RTL owner. V7 and V8 are enables that save power alone,
+and V9 needs a faulty macro. Each is kept below with the reason.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+V1    The P4 search also compares the     minor      The line registers hold line        mutant draw of seed 0   open
+      line pushed in that cycle, with                n - 3, so the window serves line    (run 010)
+      its own slot select. A pass issued             n - 4 and older (specification
+      in cycle c reads window line n - 4             5.4). The compare and its select
+      or older, which a pass of cycle                can be removed, and section 5.3 of
+      c - 4 or earlier completed and P7              the specification with them.
+      pushed by cycle c, before the
+      search in cycle c + 1, so the
+      compare never serves a read.
+V2    Bits 16 to 20 of the reach          minor      A start at or beyond 65,536 sets    mutant draw of seed 0   open
+      margin's position sum never decide             the far flag, which passes the      (run 010)
+      a match.                                       reach check alone, so the margin
+                                                     needs 18 bits.
+V3    The dictionary banks' write enable  minor      A dictionary line is written only   mutant draw of seed 0   no change, the gate
+      is gated by reads of the same                  while no frame runs (specification  (run 010)               backs the assertion that
+      bank, which never meet a write.                5.5).                                                       the two never meet
+V4    At span 8 the fourth copy rotator   minor      Its 16-lane stage, 256 byte         mutant draw of seed 1   open
+      serves offsets 8 to 10 only, whose             selects, can be tied to no shift.   (run 010)
+      rotation 4o mod 32 is 0, 4 or 8.
+V5    The literal room compare tests all  minor      The ring holds at most 128 lines,   mutant draw of seed 1   no change, a few cells
+      eight bits of the ring's line                  so bit 7 alone decides.             (run 010)
+      count against 128.
+V6    The window's empty flag joins all   minor      Once the rest of the pipeline is    mutant draw of seed 2   no change, the term
+      four write queues, but a queue                 empty no bank is read, so every     (run 010)               keeps the grant safe if
+      never decides the BIST grant.                  queue drains in one cycle, and the                          it ever comes sooner
+                                                     grant follows at least two cycles
+                                                     later.
+V7    The clock gate of the P6            none       The register is read only by lanes  mutant draw of seed 0   no change
+      far-source register loads only on              of a pass that read a macro, which  (run 010)
+      passes that read a macro, and                  loaded it in its own P5. The gate
+      loading it in every cycle changes              saves power alone, and the mutant
+      no output.                                     check's proof did not finish.
+V8    The frame's dictionary flag in the  none       The flag is read only by later      mutant draw of seed 2   no change
+      intake loads only when a first                 sequences of the same frame, and    (run 010)
+      sequence leaves P0, and loading it             the configuration and dictionary
+      whenever the skid head holds a                 cannot change while that frame
+      first sequence changes no output.              runs. The proof did not finish.
+V9    The BIST read compare is never      none       The compare needs a faulty macro.   ``make bist-rtl``,      covered outside the
+      exercised by the testbench, whose              ``make bist-rtl`` runs the stuck    mutant draw of seed 0   mutant check
+      macro models never fail a read.                read bits of ``make bist-gate`` on  (run 010)
+                                                     the RTL, and fails with the
+                                                     compare held in reset.
+====  ==================================  =========  ==================================  ======================  ========================
