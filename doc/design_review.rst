@@ -239,11 +239,12 @@ V4    At span 8 the fourth copy rotator   minor      Its 16-lane stage, 256 byte
 V5    The literal room compare tests all  minor      The ring holds at most 128 lines,   mutant draw of seed 1   no change, a few cells
       eight bits of the ring's line                  so bit 7 alone decides.             (run 010)
       count against 128.
-V6    The window's empty flag joins all   minor      Once the rest of the pipeline is    mutant draw of seed 2   no change, the term
-      four write queues, but a queue                 empty no bank is read, so every     (run 010)               keeps the grant safe if
-      never decides the BIST grant.                  queue drains in one cycle, and the                          it ever comes sooner
-                                                     grant follows at least two cycles
-                                                     later.
+V6    The window's empty flag joins all   minor      No bank is read after a frame's     mutant draw of seed 2   no change, the term
+      four write queues, but a queue                 last pass, whose line is pushed at  (run 010)               keeps the grant safe if
+      never decides the BIST grant.                  least a cycle before the frame's                            the timing ever changes
+                                                     last beat can leave, so every
+                                                     queue is empty before the frame
+                                                     ends and the engine can be idle.
 V7    The clock gate of the P6            none       The register is read only by lanes  mutant draw of seed 0   no change
       far-source register loads only on              of a pass that read a macro, which  (run 010)
       passes that read a macro, and                  loaded it in its own P5. The gate
