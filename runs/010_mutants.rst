@@ -99,7 +99,10 @@ bits pass. With mutant 2 of seed 0 switched on they report::
    BIST FAIL
 
 All twelve bench runs pass on f3ec07b in 3.5 s together, against the limit
-of 40 s.
+of 40 s. On a netlist synthesized from the same RTL, the gate-level check
+passed every run from its three random starts and from all ones::
+
+   synth/test=bist pass passes from seed1, seed2, seed3, ones
 
 3. Not checked
 ==============
@@ -109,5 +112,6 @@ no test can raise it while the logic of V1 and V2 stays and the reasons of
 V7 and V9 hold. V7 and V8 are
 argued, not proved, since the check's proofs did not finish. ``make
 bist-rtl`` lies outside the mutant check, whose benches drive the project's
-healthy macro models, so mutant 2 stays a survivor there. The whole sign-off
-was not run on f3ec07b.
+healthy macro models, so mutant 2 stays a survivor there. The gate-level
+check did not run on a final netlist, since no layout was built for
+f3ec07b, and the whole sign-off was not run on it.
