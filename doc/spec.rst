@@ -771,7 +771,7 @@ slice in the east beside the ``m_axis`` pins. The dictionary loader, the
 registers, the TAP and the BIST controller sit along the south edge.
 
 The window banks' buses turn from the pin channels into the logic in the
-15 um band just below the macro row, where the copy path is densest. Global
+25 um band just below the macro row, where the copy path is densest. Global
 placement holds that band to 40% cell density, against 62% elsewhere, so
 that the turning wires find horizontal tracks. The band is a placement
 setting only and is removed before legalization, because taps stand under it.

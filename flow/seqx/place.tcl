@@ -47,15 +47,20 @@ buffer_tree scan_en $scan_en_buffer $scan_en_fanout
 # pin load and drive do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 
-# buffer_ports passes over the core reset, so that port gets its buffer by
-# name.
-set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
-insert_buffer -buffer_cell $port_buffer -load_pins $reset_loads \
-  -buffer_name rst_n_port_buffer -net_name rst_n_buffered
-
 # Timing repair may take out a buffer on a path without a setup check, as
-# this asynchronous input is, so the reset's buffer is kept.
-set_dont_touch [get_cells rst_n_port_buffer*]
+# the asynchronous resets are, so each reset port's buffer is kept by name.
+# buffer_ports passes over the core reset, which gets its buffer here.
+foreach port $reset_ports {
+  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  set load_cells [get_cells -of_objects $loads]
+  if {[llength $loads] == 1 && [string match BUF* [get_property $load_cells ref_name]]} {
+    set_dont_touch $load_cells
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+      -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    set_dont_touch [get_cells ${port}_port_buffer*]
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -94,10 +94,11 @@ set scan_en_buffer          BUFx4_ASAP7_75t_L
 set place_density           0.62
 # Below the macro row the window banks' buses turn from the pin channels into
 # the logic, so the global placer holds that band to a lower density.
-set place_band_depth        15.0
+set place_band_depth        25.0
 set place_band_density      40
 set place_seed              1
 set port_buffer             BUFx2_ASAP7_75t_L
+set reset_ports             {rst_n apb_presetn trst_n}
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 
 # -----------------------------------------------------------------------------
