@@ -2,12 +2,19 @@
 // fakeram7_256x256.sv : simulation model of the 256x256 1RW macro
 // ----------------------------------------------------------------------------
 
-// Access counts
-// Every instance counts its reads and writes under its own path, so that a
-// testbench can measure macro activity without reaching into the design.
+// Access counts and read fault
+// Every instance registers its path and counts its reads and writes under
+// it, so that a testbench can measure macro activity without reaching into
+// the design. A testbench can also hold one read data bit of the instance at
+// fault_path stuck at fault_value, which no instance matches while the path
+// is empty.
 package fakeram7_256x256_counts;
+  bit              paths  [string];
   longint unsigned reads  [string];
   longint unsigned writes [string];
+  string           fault_path  = "";
+  int unsigned     fault_bit   = 0;
+  bit              fault_value = 1'b0;
 endpackage
 
 module fakeram7_256x256 (
@@ -24,6 +31,10 @@ module fakeram7_256x256 (
   logic         read_valid;
   logic         seed;
   logic         unknown;
+  logic [255:0] read_data;
+  logic [255:0] stuck_mask  = '0;
+  logic         stuck_value = 1'b0;
+  string        path;
 
   // Unknown read data
   // The seed is never loaded, so seed & ~seed is X in a four-state simulator and
@@ -43,13 +54,22 @@ module fakeram7_256x256 (
       read_word <= memory[addr_in];
   end
 
-  assign rd_out = read_valid ? read_word : ~read_word ^ {256{unknown}};
+  assign read_data = read_valid ? read_word : ~read_word ^ {256{unknown}};
+
+  // Read fault
+  // The fault is taken up at each clock edge, so a change reaches the next read.
+  always_ff @(posedge clk) begin
+    stuck_mask  <= fakeram7_256x256_counts::fault_path == path ? 256'(1) << fakeram7_256x256_counts::fault_bit : '0;
+    stuck_value <= fakeram7_256x256_counts::fault_value;
+  end
+
+  assign rd_out = stuck_value ? read_data | stuck_mask : read_data & ~stuck_mask;
 
   // Access counts
-  string path;
-
-  initial
+  initial begin
     path = $sformatf("%m");
+    fakeram7_256x256_counts::paths[path] = 1'b1;
+  end
 
   always @(posedge clk)
     if (ce_in === 1'b1) begin

@@ -2,12 +2,19 @@
 // fakeregfile_128x64.sv : simulation model of the 128x64 1R1W macro
 // ----------------------------------------------------------------------------
 
-// Access counts
-// Every instance counts its reads and writes under its own path, so that a
-// testbench can measure macro activity without reaching into the design.
+// Access counts and read fault
+// Every instance registers its path and counts its reads and writes under
+// it, so that a testbench can measure macro activity without reaching into
+// the design. A testbench can also hold one read data bit of the instance at
+// fault_path stuck at fault_value, which no instance matches while the path
+// is empty.
 package fakeregfile_128x64_counts;
+  bit              paths  [string];
   longint unsigned reads  [string];
   longint unsigned writes [string];
+  string           fault_path  = "";
+  int unsigned     fault_bit   = 0;
+  bit              fault_value = 1'b0;
 endpackage
 
 module fakeregfile_128x64 (
@@ -28,6 +35,10 @@ module fakeregfile_128x64 (
   logic        collision;
   logic        seed;
   logic        unknown;
+  logic [63:0] read_data;
+  logic [63:0] stuck_mask  = '0;
+  logic        stuck_value = 1'b0;
+  string       path;
 
   // Unknown read data
   // The seed is never loaded, so seed & ~seed is X in a four-state simulator and
@@ -54,13 +65,22 @@ module fakeregfile_128x64 (
       read_word <= memory[raddr_in];
   end
 
-  assign rdata_out = read_valid ? read_word : ~read_word ^ {64{unknown}};
+  assign read_data = read_valid ? read_word : ~read_word ^ {64{unknown}};
+
+  // Read fault
+  // The fault is taken up at each clock edge, so a change reaches the next read.
+  always_ff @(posedge rclk) begin
+    stuck_mask  <= fakeregfile_128x64_counts::fault_path == path ? 64'(1) << fakeregfile_128x64_counts::fault_bit : '0;
+    stuck_value <= fakeregfile_128x64_counts::fault_value;
+  end
+
+  assign rdata_out = stuck_value ? read_data | stuck_mask : read_data & ~stuck_mask;
 
   // Access counts
-  string path;
-
-  initial
+  initial begin
     path = $sformatf("%m");
+    fakeregfile_128x64_counts::paths[path] = 1'b1;
+  end
 
   always @(posedge rclk)
     if (ren_in === 1'b1)
