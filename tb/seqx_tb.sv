@@ -3011,6 +3011,10 @@ module seqx_tb;
     tap_shift_ir(IR_MBIST, captured);
     tap_shift_dr(11, {53'b0, 10'h3FF, 1'b0}, scanned);
 
+    // R2: a stuck read bit fails its own macro alone
+    bist_stuck_bit(10'h004, 77, 1'b0, "window bank 2");
+    bist_stuck_bit(10'h080, 5, 1'b1, "literal bank 1");
+
     // A select change in mid-run waits for the next run. The new select
     // lands in the second March element, where macros taken up late would
     // miss their first writes and fail.
@@ -3544,6 +3548,90 @@ module seqx_tb;
     hold_inputs_closed = 0;
     dict_loaded = 0;
     wait_cycles(100);
+  endtask
+
+  // ==========================================================================
+  // BIST read compare
+  // ==========================================================================
+
+  // One run with the request already granted, ended by dropping start
+  task automatic bist_run(input logic [9:0] select, input string what, output logic [12:0] status);
+    logic [63:0] scanned;
+    logic [3:0]  captured;
+    int          polls;
+
+    tap_shift_ir(IR_MBIST, captured);
+    tap_shift_dr(11, {53'b0, select, 1'b1}, scanned);
+    tap_shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      tap_shift_dr(13, 64'h0, scanned);
+      polls++;
+      if (polls > 400)
+        fail($sformatf("%s: BIST not done, status %04h", what, scanned[12:0]));
+    end while (scanned[1] !== 1'b1);
+    status = scanned[12:0];
+    tap_shift_ir(IR_MBIST, captured);
+    tap_shift_dr(11, {53'b0, select, 1'b0}, scanned);
+  endtask
+
+  // The one macro path whose count grew, from either model's counts
+  function automatic string grown_path(ref longint unsigned ram_before [string],
+                                       ref longint unsigned regfile_before [string], input string what);
+    string path;
+    int    grown;
+    grown = 0;
+    foreach (fakeram7_256x256_counts::paths[name])
+      if (fakeram7_256x256_counts::reads.exists(name)
+          && (!ram_before.exists(name) || fakeram7_256x256_counts::reads[name] != ram_before[name])) begin
+        path = name;
+        grown++;
+      end
+    foreach (fakeregfile_128x64_counts::paths[name])
+      if (fakeregfile_128x64_counts::reads.exists(name)
+          && (!regfile_before.exists(name) || fakeregfile_128x64_counts::reads[name] != regfile_before[name])) begin
+        path = name;
+        grown++;
+      end
+    if (grown != 1)
+      fail($sformatf("%s: a run on one bank read %0d macros", what, grown));
+    return path;
+  endfunction
+
+  // A run on the one bank of select finds its macro among the paths that the
+  // models register, so the bench names no instance, whose name a netlist
+  // flattens. That macro then gets a stuck read data bit, and a run on all
+  // ten macros must set exactly the bank's fail bit.
+  task automatic bist_stuck_bit(input logic [9:0] select, input int unsigned index, input bit value,
+                                input string what);
+    longint unsigned ram_before     [string];
+    longint unsigned regfile_before [string];
+    logic [12:0]     status;
+    string           path;
+
+    ram_before     = fakeram7_256x256_counts::reads;
+    regfile_before = fakeregfile_128x64_counts::reads;
+    bist_run(select, what, status);
+    if (status !== 13'h0003)
+      fail($sformatf("%s: BIST on the bank alone ends with status %04h", what, status));
+    path = grown_path(ram_before, regfile_before, what);
+
+    if (fakeram7_256x256_counts::paths.exists(path)) begin
+      fakeram7_256x256_counts::fault_bit   = index;
+      fakeram7_256x256_counts::fault_value = value;
+      fakeram7_256x256_counts::fault_path  = path;
+    end else begin
+      fakeregfile_128x64_counts::fault_bit   = index;
+      fakeregfile_128x64_counts::fault_value = value;
+      fakeregfile_128x64_counts::fault_path  = path;
+    end
+    bist_run(10'h3FF, what, status);
+    fakeram7_256x256_counts::fault_path   = "";
+    fakeregfile_128x64_counts::fault_path = "";
+    $display("BIST with %s read bit %0d stuck at %b: status %04h", path, index, value, status);
+    if (status !== {select, 3'b011})
+      fail($sformatf("%s read bit %0d stuck at %b: BIST status %04h, expected fail bits %03h alone",
+                     what, index, value, status, select));
   endtask
 
   // ==========================================================================
