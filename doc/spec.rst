@@ -1036,18 +1036,26 @@ Run               Content
 ``backpressure``  Random ``m_axis_tready`` over copies at offsets 33 to 300
                   and over short sequences with early sends.
 ``resets``        Each of ``rst_n``, ``apb_presetn`` and ``trst_n`` alone, in
-                  mid-traffic, with the configuration changed before it, and
-                  an access on every port in the first cycle after each
-                  reset ends.
+                  mid-traffic, with the configuration changed before it, an
+                  access on every port in the first cycle after each reset
+                  ends, and a frame and an ``rst_n`` pulse in test mode.
 ``registers``     Every register's reset value, access and error response,
-                  commits during and between frames, and status reads while
-                  the counters change.
+                  commits during and between frames, status reads while the
+                  counters change, and a commit with clear behind a running
+                  frame, with a frame that has an offset error queued behind
+                  the commit.
 ``errors``        Every error bit of section 3.4, literal underrun and
                   overrun, wrong dictionary line counts, and frames that
                   follow each error.
 ``bist``          BIST requested during a frame, during a load and with
-                  literals buffered, March C- over all ten macros, and a frame
-                  after BIST.
+                  literals buffered, March C- over all ten macros, a stuck
+                  read data bit in window bank 2 and then in literal bank 1,
+                  each of which must set exactly its own fail bit, and a
+                  frame after BIST. Then the next frame's literals offered
+                  while the request waits behind a stalled output, the
+                  dictionary still loaded while granted, a start set before
+                  the grant, and done no sooner than 2,560 cycles after
+                  start.
 ``short``         Short sequences sharing lines, the empty frame, frames
                   without literals and last beats with 0 to 32 bytes.
 ``latency``       The cases of section 4.5 on an idle engine, and slow

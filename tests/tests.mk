@@ -113,8 +113,7 @@ bist_faults       = number=0; for fault in $(BIST_FAULTS); do \
 
 # March C- through the TAP on the RTL, a clean run and the faulty runs. Each
 # run must read and write every word of all ten macros five times, and fail
-# exactly the faulty macro. A healthy macro never fails a read, so only the
-# faulty runs reach the read compare, which the main testbench cannot.
+# exactly the faulty macro.
 .PHONY: bist-rtl
 bist-rtl: $(CELL_MODELS) $(BIST_MODELS)
 	mkdir -p $(BIST_DIR)/rtl
