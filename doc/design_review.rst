@@ -213,7 +213,8 @@ The mutant draws of run 010 left survivors that no sequence of port inputs
 can tell from the design. V1 to V6 sit in logic that no input reaches, so
 the requirement that every cell serves the function is not met there, and
 each is left to the RTL owner. V7 and V8 are enables that save power alone,
-and V9 needs a faulty macro. Each is kept below with the reason.
+and V9 needed a faulty macro, which the testbench now gives. Each is kept
+below with the reason.
 
 ====  ==================================  =========  ==================================  ======================  ========================
 ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
@@ -256,9 +257,12 @@ V8    The frame's dictionary flag in the  none       The flag is read only by la
       sequence leaves P0, and loading it             the configuration and dictionary
       whenever the skid head holds a                 cannot change while that frame
       first sequence changes no output.              runs. The proof did not finish.
-V9    The BIST read compare is never      none       The compare needs a faulty macro.   ``make bist-rtl``,      covered outside the
-      exercised by the testbench, whose              ``make bist-rtl`` runs the stuck    mutant draw of seed 0   mutant check
-      macro models never fail a read.                read bits of ``make bist-gate`` on  (run 010)
-                                                     the RTL, and fails with the
-                                                     compare held in reset.
+V9    The BIST read compare was never     none       The macro models now hold one read  ``bist`` run, mutant    closed, mutant 2 of seed
+      exercised by the testbench, whose              data bit stuck when the testbench   draw of seed 0 (run     0 caught on 7ecaebd
+      macro models never failed a read.              asks, and the ``bist`` run fails    010)
+                                                     window bank 2 and then literal
+                                                     bank 1, requiring exactly each
+                                                     bank's fail bit. It fails with
+                                                     either compare register held in
+                                                     reset.
 ====  ==================================  =========  ==================================  ======================  ========================
