@@ -191,9 +191,9 @@ and 15 on ``apb_pclk``, each within one clock domain, with ``scan_in[n]`` and
 ``scan_out[n]`` side by side on the south edge. The tester holds ``test_mode``
 and ``scan_en`` high, holds the three reset pins steady and shifts both clocks
 at 100 MHz. Chains are stitched by location in each build, so their lengths
-and polarities belong to the build. In the layout of runs 020 and 021 chains 0
-to 13 hold 632 flops, chain 14 holds 633 and chain 15 holds 377, and ``make
-scan-shift`` traces and prints them for any build. ASAP7 scan flops have only
+and polarities belong to the build. In the layout of run 013 chains 7 and 14
+hold 633 flops, the other chains on ``clk`` 632 and chain 15 holds 377, and
+``make scan-shift`` traces and prints them for any build. ASAP7 scan flops have only
 an inverted output, so a chain's output is the inverse of its input stream
 when its flops and inverters invert an odd number of times.
 
@@ -223,7 +223,7 @@ A run over all ten macros takes about 2,570 ``clk`` cycles. The exact rules,
 including a second run and a run stopped early, are in SEQX Ports and
 Registers, section 4. The sequence was simulated on the final netlist with
 all ten macros, clean and with a stuck read data bit in a window bank and in a
-literal bank (run 021).
+literal bank (runs 021 and 013).
 
 -----------------
 9. Hand-off views
@@ -313,10 +313,12 @@ The hand-off rests on the points below.
   through the clock gates that scan holds open. A timer that passes no edge
   through such a gate finds other pins, and times the ``shift`` ports with up
   to 21 ps more hold slack (OpenSTA).
-* Timed with the hand-off SPEF, the path from ``scan_in[2]`` to its first scan
-  flop misses hold at SS by a fraction of a picosecond in every mode, where
-  the sign-off's own extraction passes it (run 021). A chip team that times
-  flat with the hand-off SPEF will see it.
+* The scan input ports meet their first scan flops with the least hold
+  margin, because a port path shares no clock path with its flop and takes
+  the whole derate of the tree. The ECO stage repairs them on the extracted
+  parasitics, and in run 013 the worst hold in the flow's own timing was
+  8.5 ps at FF, against 8.2 ps in the sign-off's. A chip team that times
+  flat with the hand-off SPEF will see about the same margin.
 * The BIST simulation ran on the final netlist without annotated delays, with
   the kit's cell models and the project's macro models.
 * ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked

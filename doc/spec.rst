@@ -684,17 +684,22 @@ reported against the mean arrival of the registers that launch into them and
 capture from them. Every trunk net, from the port to the inputs of the leaf
 buffers, is routed with double width and double spacing, which halves its
 resistance and keeps neighbours off it. Leaf nets use the default rule. The
-figures below are from run 011, at the slow corner before routing.
+figures below are from run 013, at the slow corner. The gates, shares, macro
+arrivals and trunk nets are read before routing, and the insertion delay and
+skew on the routed layout with extracted parasitics.
 
 =====================================  ===========================
-Figure                                 Run 011
+Figure                                 Run 013
 =====================================  ===========================
 Clock gates                            28
-Gated share of ``clk`` registers       80.5% (7,640 of 9,493)
-Insertion delay at the registers       286 to 316 ps
-Skew at the registers                  29.7 ps
-Macro clock against its registers      14 to 24 ps earlier
-Trunk nets with the wide rule          185
+Gated share of ``clk`` registers       80.5% (7,640 of 9,494)
+Insertion delay at the registers       245 to 286 ps
+Skew at the registers                  41.4 ps
+Macro clock against its registers      window banks 12 to 21 ps,
+                                       literal banks 25 to 28 ps
+                                       earlier, dictionary banks
+                                       within the registers' spread
+Trunk nets with the wide rule          139
 =====================================  ===========================
 
 ------------
@@ -903,6 +908,12 @@ V7 to V5 stacks and M7, M6 and M5 straps                  30%    5.0 mV    3.3 m
 V4 to V1 stacks and M2 and M1 rails                       30%    5.0 mV    0.6 mV
 Total                                                     100%   16.8 mV   8.4 mV
 ========================================================  =====  ========  ==========
+
+The derivation takes the average current density. Run 013 measured 3.3 and
+4.3 mV on the top straps, 2.2 and 0.9 mV on the middle level and 4.1 and
+4.6 mV on the rails (VDD and VSS) at peak, with the worst points under clock
+buffers, whose current the average leaves out. Each level lies within its
+share, and the measured split is in SEQX Static Drop Report, section 4.2.
 
 8.4 Power views
 ~~~~~~~~~~~~~~~

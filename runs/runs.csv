@@ -10,3 +10,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 011,926b781,6_route (fails on overflow),+79.6 (baseline),0,-1.3 SS / +1.3 FF (baseline),195,,25712,,route stage fails on 195 tracks of global route overflow; ECO stage repairs the SS hold miss on the baseline but stops on overflow; clock tree by query (run 011)
 020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
 021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
+012,601588e,6_final (flow to GDS with the ECO stage),+46.4 (flow),0,+8.5 FF (flow),0,0,25836,,global route overflow cleared: M5 pairs every 10.8 um with minimum rail stack pads; 25 um density band at 40% below the macros; reserves 0.25 on M2-M3 and 0.10 above; ECO repaired hold from -13.9 to +8.5 ps (run 012)
+013,4045a4f,sign-off (whole; SIGNOFF PASS),+57.0,0,+8.2,0,0,25655,52014,SIGNOFF PASS with 28 checks and the lock and goals; record written to runs/signoff.csv; own checks pass; drop 1.40% at 60.7 mW; mutants 90% (run 013)

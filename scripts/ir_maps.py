@@ -165,6 +165,8 @@ def read_grid(path, nets, band_layer, wire, spacing):
                 if "ROWCOL" in words:
                     index = words.index("ROWCOL")
                     cuts = int(words[index + 1]) * int(words[index + 2])
+                elif "VIARULE" in words:
+                    cuts = 1
                 else:
                     cuts = sum(1 for i, word in enumerate(words[:-1]) if word == "RECT" and words[i + 1] == cut)
                 vias[words[1]] = (cut, cuts)
@@ -179,8 +181,12 @@ def read_grid(path, nets, band_layer, wire, spacing):
                 if net is None or words[0] not in ("ROUTED", "NEW"):
                     continue
                 layer, width = words[1], int(words[2])
-                if words[-1] in vias:
-                    cut, cuts = vias[words[-1]]
+                via = words[-1]
+                if via not in vias and re.fullmatch(r"VIA\d\d", via):
+                    # A single-cut via of the technology LEF, such as VIA23 on V2
+                    vias[via] = (f"V{via[3]}", 1)
+                if via in vias:
+                    cut, cuts = vias[via]
                     entry = grid.setdefault((net, cut), {"count": 0, "cuts": set()})
                     entry["count"] += 1
                     entry["cuts"].add(cuts)
@@ -407,7 +413,7 @@ def main():
                          ", ".join(f"{width / units:g}" for width in widths) + " um"))
     parts["grid"] = paragraph(
         f"The layout of {name} holds the supply shapes below, counted as the router's special wires and "
-        f"vias of each net. The M3 pieces and the V2 to V4 arrays form the stacks from the rails to M5.") + \
+        f"vias of each net. The single-cut V2 to V4 vias form the stacks from the rails to M5.") + \
         table(("Layer", "Shapes", "VDD", "VSS", "Size"), rows, "llrrl") + paragraph(
         f"Of the {band_tracks:,} {arguments.band_layer} tracks, {band_tracks - free_tracks:,} lie in the "
         f"reserved bands and {free_tracks:,} are left to signals. The {arguments.band_layer} straps take "
