@@ -223,7 +223,7 @@ A run over all ten macros takes about 2,570 ``clk`` cycles. The exact rules,
 including a second run and a run stopped early, are in SEQX Ports and
 Registers, section 4. The sequence was simulated on the final netlist with
 all ten macros, clean and with a stuck read data bit in a window bank and in a
-literal bank (runs 021 and 013).
+literal bank (runs 013 and 015).
 
 -----------------
 9. Hand-off views
@@ -286,7 +286,8 @@ when any of the following does not hold:
   within 2 ps.
 
 The sample holds one or two ports of every interface and of both scan clocks.
-Run 021 records the check and two inputs that it was seen to fail on.
+Run 021 records the check and the inputs that it was seen to fail on, and
+run 015 its pass on the release build.
 
 ----------------
 11. Known limits

@@ -12,3 +12,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
 012,601588e,6_final (flow to GDS with the ECO stage),+46.4 (flow),0,+8.5 FF (flow),0,0,25836,,global route overflow cleared: M5 pairs every 10.8 um with minimum rail stack pads; 25 um density band at 40% below the macros; reserves 0.25 on M2-M3 and 0.10 above; ECO repaired hold from -13.9 to +8.5 ps (run 012)
 013,4045a4f,sign-off (whole; SIGNOFF PASS),+57.0,0,+8.2,0,0,25655,52014,SIGNOFF PASS with 28 checks and the lock and goals; record written to runs/signoff.csv; own checks pass; drop 1.40% at 60.7 mW; mutants 90% (run 013)
+015,2d30064,release (make release; SIGNOFF PASS with --release),+57.0,0,+8.2,0,0,25655,52014,release 1.0: sign-off with the release bars and the record of run 013; own checks pass; hand-off views built and checked (run 015)
