@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 013: sign-off pass after the second review's fixes
-=====================================================
+======================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-==================
+====================
 Run 015: release 1.0
-==================
+====================
 
 1. Run
 ======
