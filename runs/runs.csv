@@ -7,9 +7,11 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 006,654c4b8,6_final,+58.0,0,-0.3,0,0,25846,52124,scan chains stitched again by clock leaf after the tree; 5063 hold buffers in place of 12312 at span 8 and 5216 in place of 11313 at span 32 (run 006)
 007,8b0f732,sign-off (whole),+83.6,0,+4.9,0,0,25666,52114,first whole sign-off: 25 checks pass; mutants 73% and record fail; electrical open on 53 unbuffered ports; drop 0.86% at 60.3 mW (run 007)
 008,eceadd1,sign-off (whole; SIGNOFF PASS),+80.4,0,+1.7,0,0,25695,52630,SIGNOFF PASS with 27 checks; port buffers and the extended bench; record written to runs/signoff.csv; own checks pass; drop 0.83% at 60.3 mW (run 008)
+010,7ecaebd,mutant draws of seeds 0 1 2 (RTL),,,,,,,,seed 0 27/30 and 19/20; seed 1 28/30 and 20/20; seed 2 29/30 and 19/20; survivors answered by tests or review findings V1 to V8 (run 010)
 011,926b781,6_route (fails on overflow),+79.6 (baseline),0,-1.3 SS / +1.3 FF (baseline),195,,25712,,route stage fails on 195 tracks of global route overflow; ECO stage repairs the SS hold miss on the baseline but stops on overflow; clock tree by query (run 011)
-020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
-021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
 012,601588e,6_final (flow to GDS with the ECO stage),+46.4 (flow),0,+8.5 FF (flow),0,0,25836,,global route overflow cleared: M5 pairs every 10.8 um with minimum rail stack pads; 25 um density band at 40% below the macros; reserves 0.25 on M2-M3 and 0.10 above; ECO repaired hold from -13.9 to +8.5 ps (run 012)
 013,4045a4f,sign-off (whole; SIGNOFF PASS),+57.0,0,+8.2,0,0,25655,52014,SIGNOFF PASS with 28 checks and the lock and goals; record written to runs/signoff.csv; own checks pass; drop 1.40% at 60.7 mW; mutants 90% (run 013)
+014,601588e,drc draws 1 to 4 (layout of run 013),,,,,0,,,no marker beyond the stock classes in any draw; 114 of 570 windows each; 55384 to 58995 stock markers in 11 classes (run 014)
 015,2d30064,release (make release; SIGNOFF PASS with --release),+57.0,0,+8.2,0,0,25655,52014,release 1.0: sign-off with the release bars and the record of run 013; own checks pass; hand-off views built and checked (run 015)
+020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
+021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
