@@ -374,6 +374,77 @@ views-check:
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
 
 # =============================================================================
+# ECO 1
+# =============================================================================
+
+# The 1.0 RTL, testbench and scripts stay as they are, so that make rebuilds
+# the 1.0 database. ECO 1 applies the patches of eco/eco1/ to a copy of rtl/
+# and tb/, synthesizes the copy as its equivalence reference, and edits the
+# 1.0 final database in place (flow/seqx/eco1.tcl).
+ECO              := eco1
+ECO_DIR          := build/$(DESIGN)_$(ECO)
+ECO_SOURCE       := $(ECO_DIR)/source
+ECO_PATCHES      := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_CONFIG       := signoff/$(DESIGN)_$(ECO).toml
+ECO_NAME         := $(DESIGN)-$(ECO)
+ECO_START        := $(LAYOUT_DIR)/6_final.odb
+
+# Settings of the recursive calls that build and check the ECO
+ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+                    RTL_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/tb/*.sv))' \
+                    ECO_START=$(abspath $(ECO_START)) ECO_SOURCE=$(ECO_SOURCE) \
+                    IR_RUN=$(SIGNOFF_OUT)/$(ECO_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(ECO_NAME)
+
+# The patched copy is made again only when a source or a patch changes.
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(ECO_SOURCE)
+	@{ sha256sum $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) design.json; } | sha256sum > $(ECO_SOURCE)/inputs.sha.new
+	@if cmp -s $(ECO_SOURCE)/inputs.sha.new $(ECO_SOURCE)/inputs.sha; then rm $(ECO_SOURCE)/inputs.sha.new; else \
+	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "eco: $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	  done && \
+	  $(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json && \
+	  mv $(ECO_SOURCE)/inputs.sha.new $(ECO_SOURCE)/inputs.sha; fi
+
+# The 1.0 layout, then the ECO's edit, repair, finish and views
+.PHONY: eco
+eco: gds eco-source
+	$(MAKE) --no-print-directory gds $(ECO_VARS)
+
+.PHONY: eco-bench
+eco-bench: eco-source
+	$(MAKE) --no-print-directory bench $(ECO_VARS)
+
+.PHONY: eco-function
+eco-function: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO)-function
+
+# The final netlist of the ECO against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: eco
+	$(MAKE) --no-print-directory equiv $(ECO_VARS) PLACED_NETLIST=$(ECO_DIR)/layout/6_final.v
+
+# Project checks of the ECO's final layout; the floorplan is the frozen one.
+ECO_OWN_CHECKS   := slvt-share scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+.PHONY: eco-signoff
+eco-signoff: eco power-views
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_VARS)
+
+# =============================================================================
 # Release
 # =============================================================================
 

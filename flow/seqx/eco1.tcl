@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# eco1.tcl : ECO 1, removal of unreachable logic on the 1.0 database
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/logic_eco.tcl
+
+set start_database $::env(ECO_START)
+set eco_source     $::env(ECO_SOURCE)
+set python         [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+
+set_thread_count $threads
+read_db $start_database
+read_libraries
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-M3 $pin_layer_adjustment
+set_global_routing_layer_adjustment M4-$max_routing_layer $upper_layer_adjustment
+
+file mkdir $layout_dir
+set requests $layout_dir/eco1_requests.txt
+set channel [open $requests w]
+
+# -----------------------------------------------------------------------------
+# Rotator stages that no replica selects
+# -----------------------------------------------------------------------------
+# Replica t > 0 serves offsets from the span to 31 / t, so its rotation
+# (t + 1) * offset mod 32 sets only some bits. The patched rotators build no
+# stage for the other bits, so their P6 rotation registers go and the stages
+# read 0.
+set top_text [read [open $eco_source/rtl/seqx.sv]]
+if {![regexp {parameter\s+int\s+REPLICATION_SPAN\s*=\s*(\d+)} $top_text -> span]} {
+  error "eco: no REPLICATION_SPAN in $eco_source/rtl/seqx.sv"
+}
+set rotators [expr {31 / $span + 1}]
+for {set replica 1} {$replica < $rotators} {incr replica} {
+  set bits 0
+  for {set offset $span} {$offset <= 31 / $replica} {incr offset} {
+    set bits [expr {$bits | (($offset * ($replica + 1)) & 31)}]
+  }
+  for {set bit 0} {$bit < 5} {incr bit} {
+    if {!($bits >> $bit & 1)} {
+      set index [expr {5 * $replica + $bit}]
+      foreach register [registers_named "u_copy_path.p6_rotation\[$index\]"] {
+        puts $channel "remove_register rotator $register 0"
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Queue search without the pushed line
+# -----------------------------------------------------------------------------
+# The hit and entry registers of the P4 search see the push flag as 0, which
+# takes the pushed line's compare out of their fan-in and nowhere else.
+set search_registers [concat [registers_named "u_window.hit_q\["] [registers_named "u_window.entry_q\["]]
+puts $channel "tie_register queue_search [join [registers_named u_copy_path.p7_push\$]] 0 [join $search_registers]"
+close $channel
+
+# -----------------------------------------------------------------------------
+# Logic edit
+# -----------------------------------------------------------------------------
+set start_netlist $layout_dir/eco1_start.v
+write_verilog $start_netlist
+set edits $layout_dir/eco1_edits.tcl
+exec $python scripts/eco_logic.py $start_netlist --lib {*}[liberty_files ss] --requests $requests \
+  --dont-use {*}$dont_use_cells --edits $edits --report $layout_dir/eco1_logic.rpt >@ stdout 2>@ stderr
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+global_route -start_incremental
+source $edits
+global_connect
+lassign [eco_clean_nets] rerouted deleted
+puts "eco: [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}] cells fewer, $rerouted nets to route again, $deleted nets deleted"
+check_placement
+
+set congestion_report $layout_dir/6_route_congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+check_congestion $congestion_report
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+detailed_route -output_drc $layout_dir/6_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 0
+
+place_fillers
+check_antennas
+
+check_stage
+report_stage 6_route
+save_stage 6_route
