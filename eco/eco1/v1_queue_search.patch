@@ -1,6 +1,6 @@
 --- a/rtl/seqx_window.sv
 +++ b/rtl/seqx_window.sv
-@@ -163,10 +163,10 @@
+@@ -163,10 +163,11 @@
    // P4 queue search
    // ==========================================================================
  
@@ -10,12 +10,13 @@
 -  // bank's older copy.
 +  // The queue is searched at P4 among the entries held then. A bank that P4
 +  // reads drains nothing, so the entry found is still there at P5, and the
-+  // newest entry of a line wins over the bank's older copy. The line pushed
-+  // at this edge is older than any line that P4 reads from the window.
++  // newest entry of a line wins over the bank's older copy. The line that P7
++  // pushes at this edge is not searched, because the P6 line registers still
++  // serve it.
    logic [9:0] search_line [2];
    logic [1:0] hit_q;
    logic [1:0] entry_q;
-@@ -178,18 +178,14 @@
+@@ -178,18 +179,14 @@
      logic [1:0] bank;
      logic       match0;
      logic       match1;
