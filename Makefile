@@ -132,7 +132,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Layout
 # =============================================================================
 
-LAYOUT_STAGES    := floorplan pdn scan place cts route eco finish gds images
+# The layout's own repair stage is reached through finish; make eco builds
+# ECO 1.
+LAYOUT_STAGES    := floorplan pdn scan place cts route finish gds images
 
 .PHONY: $(LAYOUT_STAGES)
 $(LAYOUT_STAGES): $(SYNTH_NETLIST)
@@ -434,8 +436,22 @@ ECO_OWN_CHECKS   := slvt-share scan-shift reset-x bist-gate clock-report ir-repo
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
+# The frozen check's exceptions are the cells that the edit removes. The
+# committed list must match the edit that sign-off reads.
+ECO_EXCEPTIONS   := signoff/$(DESIGN)_$(ECO)_removed.toml
+ECO_EDITS        := $(ECO_DIR)/layout/eco1_edits.tcl
+
+.PHONY: eco-exceptions
+eco-exceptions: eco
+	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(ECO_CONFIG) > $(ECO_EXCEPTIONS)
+
+.PHONY: eco-exceptions-check
+eco-exceptions-check: eco
+	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(ECO_CONFIG) > $(ECO_DIR)/removed.toml
+	cmp $(ECO_DIR)/removed.toml $(ECO_EXCEPTIONS) || { echo "$(ECO_EXCEPTIONS) is out of date: make eco-exceptions"; exit 1; }
+
 .PHONY: eco-signoff
-eco-signoff: eco power-views
+eco-signoff: eco eco-exceptions-check power-views
 	status=0; $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

@@ -58,20 +58,21 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(FLOW_DIR)/place.tcl
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl
 	$(call run_stage,cts,5_cts)
 
-ifdef ECO_START
-# An ECO's routed database is the edit of the frozen final database.
-export ECO_START ECO_SOURCE
-$(LAYOUT_DIR)/6_route.odb: $(ECO_START) $(FLOW_DIR)/eco1.tcl flow/lib/logic_eco.tcl scripts/eco_logic.py \
-                           $(ECO_SOURCE)/inputs.sha
-	$(call run_stage,eco1,6_route)
-else
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl
 	$(call run_stage,route,6_route)
-endif
 
+ifdef ECO_START
+# An ECO edits the frozen final database, routes what changed and repairs
+# what the edit left.
+export ECO_START ECO_SOURCE
+$(LAYOUT_DIR)/6_eco.odb: $(ECO_START) $(FLOW_DIR)/eco1.tcl flow/lib/logic_eco.tcl scripts/eco_logic.py \
+                         $(ECO_SOURCE)/inputs.sha
+	$(call run_stage,eco1,6_eco)
+else
 # Repair on extracted parasitics, then legalize and route what changed
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_route.odb $(FLOW_DIR)/eco.tcl
 	$(call run_stage,eco,6_eco)
+endif
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(FLOW_DIR)/finish.tcl
 	$(call run_stage,finish,6_final)

@@ -2,7 +2,7 @@
 # seqx_eco1.toml : sign-off configuration of ECO 1 on release 1.0
 # -----------------------------------------------------------------------------
 
-include = ["signoff/seqx.limits.toml", "signoff/seqx_bumps.toml"]
+include = ["signoff/seqx.limits.toml", "signoff/seqx_bumps.toml", "signoff/seqx_eco1_removed.toml"]
 name    = "seqx-eco1"
 
 # The patched copy of the RTL and testbench (make eco-source)
@@ -18,13 +18,12 @@ gds   = "build/seqx_eco1/layout/6_final.gds"
 # =============================================================================
 
 # The 1.0 final database is the start. Only the cells of the removed logic
-# may go, and the rotation registers that no rotator stage reads any more
-# leave the clock tree with them.
+# may go (listed in seqx_eco1_removed.toml), and the rotation registers that
+# no rotator stage reads any more leave the clock tree with them.
 [frozen]
 start  = "build/seqx/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "ECO 1 removes the logic that no input reaches"
+reason = "ECO 1 removes the logic that no input reaches: the cells that the edit finds constant, reduced to a wire or unread, and the four P6 rotation registers whose rotator stages are not built"
 
 # =============================================================================
 # Modes

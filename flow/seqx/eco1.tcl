@@ -80,7 +80,7 @@ lassign [eco_clean_nets] rerouted deleted
 puts "eco: [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}] cells fewer, $rerouted nets to route again, $deleted nets deleted"
 check_placement
 
-set congestion_report $layout_dir/6_route_congestion.rpt
+set congestion_report $layout_dir/6_eco1_congestion.rpt
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 check_congestion $congestion_report
@@ -88,12 +88,66 @@ check_congestion $congestion_report
 # -----------------------------------------------------------------------------
 # Detailed route and fill
 # -----------------------------------------------------------------------------
-detailed_route -output_drc $layout_dir/6_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+detailed_route -output_drc $layout_dir/6_eco1_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 0
 
 place_fillers
 check_antennas
+save_stage 6_eco1_route
+
+# -----------------------------------------------------------------------------
+# Repair, only where the edit left a violation
+# -----------------------------------------------------------------------------
+# Every cell of the start stays where it is: repair may add and size cells,
+# and legalization moves only those.
+read_extraction $layout_dir/6_eco1_route.spef
+set before [eco_figures]
+set violations 0
+dict for {name value} $before {
+  if {([string match *violations $name] && $value > 0) || ([string match "*worst slack*" $name] && $value < 0)} {
+    incr violations
+  }
+}
+
+if {$violations} {
+  remove_fillers
+  set cells_before [cell_snapshot]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  set locked {}
+  dict for {name cell} $cells_before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $cell 0] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  lassign [unroute_touched_nets $cells_before [cell_snapshot]] touched unrouted
+  puts "eco: repair touched $touched nets, $unrouted of them had wires"
+  set congestion_report $layout_dir/6_eco_congestion.rpt
+  file delete $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report
+  check_congestion $congestion_report
+  detailed_route -output_drc $layout_dir/6_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 0
+  place_fillers
+  check_antennas
+} else {
+  puts "eco: no violation after the edit, no repair"
+}
+
+read_extraction $layout_dir/6_eco.spef
+report_eco $layout_dir/6_eco_repair.rpt $before [eco_figures]
 
 check_stage
-report_stage 6_route
-save_stage 6_route
+report_stage 6_eco
+save_stage 6_eco
