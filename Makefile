@@ -279,10 +279,13 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --max 32
 
+# Release 1.0 and ECO 1, each with the sign-off command and its own checks
 .PHONY: signoff
-signoff: gds bumps-check power-views
+signoff: gds bumps-check power-views eco eco-exceptions-check
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -392,7 +395,7 @@ ECO_NAME         := $(DESIGN)-$(ECO)
 ECO_START        := $(LAYOUT_DIR)/6_final.odb
 
 # Settings of the recursive calls that build and check the ECO
-ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG='$(ECO_CONFIG)' \
                     RTL_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/tb/*.sv))' \
                     ECO_START=$(abspath $(ECO_START)) ECO_SOURCE=$(ECO_SOURCE) \
@@ -429,12 +432,14 @@ eco-function: eco-source
 eco-equiv: eco
 	$(MAKE) --no-print-directory equiv $(ECO_VARS) PLACED_NETLIST=$(ECO_DIR)/layout/6_final.v
 
-# Project checks of the ECO's final layout; the floorplan is the frozen one.
+# Project checks of the ECO's final layout; the floorplan is the frozen one,
+# and the reset simulation runs on the final netlist, which the edit made.
 ECO_OWN_CHECKS   := slvt-share scan-shift reset-x bist-gate clock-report ir-report
 
 .PHONY: eco-own-checks
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks $(ECO_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
+	$(MAKE) --no-print-directory own-checks $(ECO_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+	    RESET_NETLIST=$(ECO_DIR)/layout/6_final.v
 
 # The frozen check's exceptions are the cells that the edit removes. The
 # committed list must match the edit that sign-off reads.
@@ -468,7 +473,7 @@ eco-handoff: eco
 # wildcard could pick up, and an empty build folder. The layout is built from
 # the RTL, then each step below runs, even after one fails, and any failure
 # fails the release.
-RELEASE_STEPS    := signoff-release own-checks handoff
+RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff
 
 .PHONY: release
 release:
@@ -476,7 +481,7 @@ release:
 	  || { git status --short; echo "release: commit or remove these files first"; exit 1; }
 	$(MAKE) --no-print-directory clean
 	status=0; \
-	$(MAKE) --no-print-directory gds bumps-check power-views || { echo "release: build failed"; status=1; }; \
+	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
 	done; \
@@ -487,10 +492,14 @@ release:
 signoff-release:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
 
+.PHONY: eco-signoff-release
+eco-signoff-release:
+	$(SIGNOFF) run $(ECO_CONFIG) --release
+
 .PHONY: validate
 validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)

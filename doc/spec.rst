@@ -313,7 +313,10 @@ V[(i - (t + 1) o) mod 32], which is the byte at wp - o + (j mod o). The
 first pass of a copy at or above the span therefore already writes 32 bytes,
 whether it starts at a line boundary or behind a literal piece in an earlier
 pass. The replicator is built as rotators by o, 2o and so on, with a select
-per lane, and does not exist at S = 32.
+per lane, and does not exist at S = 32. Rotator t > 0 is selected only for
+offsets from S to floor(31 / t), so its rotation (t + 1) o mod 32 sets few
+bits, and from ECO 1 on it builds only the shift stages of those bits
+(section 11).
 
 In every pass, the byte written at position x comes from source position
 c = wp - o + ((x - wp) mod o), which lies in [wp - o, wp). For o >= 32 this is
@@ -461,8 +464,10 @@ cycle, either its oldest queue entry or, when its queue is empty, the line
 pushed in that cycle. A pushed line that is not written at once enters the
 queue of its bank. Up to four writes take place in a cycle.
 
-The P4 search compares the two source lines with the entries of their banks
-and with the line pushed in that cycle, and the newest match wins. A bank that
+The P4 search compares the two source lines with the entries of their
+banks, and the newest match wins. Release 1.0 also compared the line pushed
+in that cycle, which no source read needs (section 5.4), and ECO 1 removed
+that compare. A bank that
 P4 reads writes nothing at that edge, so the entry found is still present in
 P5, when its data replaces the macro's. Because each bank's queue is written
 in order, an entry of a previous frame with the same tag always drains before
@@ -499,8 +504,7 @@ offsets can cause.
 ~~~~~~~~~~~~~~~~
 
 A pass issued by P3 in cycle c reads its window banks in P4, in cycle c + 1,
-and the P4 search sees the entries held in that cycle and the line pushed in
-it. A line completed by a pass issued in cycle c - k is completed by P6 in
+and the P4 search sees the entries held in that cycle. A line completed by a pass issued in cycle c - k is completed by P6 in
 cycle c - k + 3 and pushed by P7 in cycle c - k + 4. The search or the macro
 therefore serves it when k >= 3. Each pass completes at most one line, so
 lines n - 1 and n - 2 may have been completed by the passes of cycles c - 1
@@ -508,6 +512,11 @@ and c - 2 and still be behind the search, while line n - 3 was completed by a
 pass of cycle c - 3 or earlier. The P6 line registers must hold at least the
 builder line n and the completed lines n - 1 and n - 2. They hold line n - 3
 as well, one line of margin, and the window serves line n - 4 and older.
+
+The line that P7 pushes in cycle c + 1 was completed by the pass of cycle
+c - 3, and at most two lines were completed after it, so it is line n - 3 or
+newer and the line registers serve it. The search therefore never needs the
+line pushed in its own cycle.
 
 The latency bound fixes this depth. The stage P4 took the last cycle of the
 bound, at 9 + FLUSH_WAIT = 10 cycles. A further stage would add one cycle to
@@ -1108,3 +1117,57 @@ utilization, the drop at 1.25 times peak power, clock skew and insertion
 delay, the check of the copy source table, and the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers). The measured results of every run are in ``runs/``.
+
+---------
+11. ECO 1
+---------
+
+ECO 1 removes three pieces of logic of release 1.0 that no sequence of port
+inputs reaches (findings V1, V2 and V4 of the design review). Release 1.0
+keeps its RTL and scripts, and ECO 1 is a set of patches to a copy of the
+RTL and an edit of the 1.0 routed database. Its function is that of release
+1.0 at every port.
+
+The table below gives each change, the reason why the removed logic is
+never used, and the section that describes the logic.
+
+========  =================================  =====================================  =========
+Finding   Change against release 1.0         Why the logic is never used            Section
+========  =================================  =====================================  =========
+V4        A copy rotator builds the shift    Replica t > 0 serves offsets from S    4.4
+          stage of rotation bit s only       to floor(31 / t), and its rotation
+          when an offset that selects the    (t + 1) o mod 32 sets only the bits
+          rotator sets that bit. At S = 8    of those offsets. At S = 8 the
+          the second rotator has no 1-lane   second rotator gets 2o (always even)
+          stage and the fourth keeps only    and the fourth 4o for o = 8 to 10
+          its 4- and 8-lane stages.          (0, 4 or 8).
+V1        The P4 queue search compares the   The line pushed in the search's        5.3, 5.4
+          source lines with the held         cycle is line n - 3 or newer, which
+          entries only.                      the P6 line registers serve.
+V2        The reach margin m + D - o is      Below the far flag m < 65,536 and      3.3
+          computed in 18 bits, with its      D < 32,768, so the margin lies
+          sign at bit 17.                    between -65,535 and 98,302. At or
+                                             above the flag the reach check
+                                             passes without the margin.
+========  =================================  =====================================  =========
+
+The RTL of release 1.0 still registers the rotation bits that no stage
+reads, and its synthesis builds the stages behind them, since the P6
+registers start unknown. The patched RTL no longer reads these bits, so the
+four registers of the rotation bits (bit 0 of the second rotator, bits 0, 1
+and 4 of the fourth) are removed with their stages.
+
+The layout edit of ECO 1 keeps the placement, clock tree, pins and outline of
+release 1.0. It takes each rotation register out and reads its loads as 0,
+reads the push flag as 0 in the fan-in of the search's hit and entry
+registers alone, and propagates the constants. A cell whose output becomes
+constant, or equal to one of its inputs, is removed and its loads move to
+the surviving driver. A cell that keeps a smaller function is replaced in
+place by a library cell no larger than itself, or keeps its master with the
+constant pins joined to another of its inputs where that gives the same
+function. Cells whose outputs then reach nothing are removed. The reach
+margin's upper bits leave no cell of their own in the 1.0 netlist, whose
+sign already equals the 18-bit one below the far flag, so V2 changes the RTL
+and not the layout. The edited netlist is proved equal to the synthesis of
+the patched RTL.
+

@@ -546,6 +546,86 @@ def remove_register(netlist, edit, register, value):
             edit.force(load, pin, level)
 
 
+def scan_successors(netlist, edit, net):
+    """Scan inputs that a net reaches straight or through buffers and inverters."""
+    found = []
+    for name, pin in netlist.loads[net]:
+        cell = edit.cell(name)
+        if cell.sequential and pin == SCAN_PIN:
+            found.append(name)
+        elif not cell.sequential and len(cell.inputs) == 1:
+            found.extend(scan_successors(netlist, edit, edit.output_net(name)))
+    return found
+
+
+def trace_chain(netlist, edit, port):
+    """Flops of the chain that starts at the scan input port, in order."""
+    chain = []
+    net = port
+    while True:
+        successors = scan_successors(netlist, edit, net)
+        if not successors:
+            return chain
+        if len(successors) > 1:
+            raise SystemExit(f"eco_logic.py: {net} feeds {len(successors)} scan inputs")
+        flop = successors[0]
+        chain.append(flop)
+        pins = netlist.pins[flop]
+        net = pins.get("QN") or pins.get("Q")
+        if len(chain) > len(netlist.cell_of):
+            raise SystemExit(f"eco_logic.py: the chain from {port} loops")
+
+
+def balance_chains(netlist, edit, ports, positions):
+    """Moves flops from the longest chains into the shortest, at the nearest
+    link, until no chain is longer than the flops over the chains."""
+    chains = [trace_chain(netlist, edit, port) for port in ports]
+    limit = -(-sum(len(chain) for chain in chains) // len(chains))
+    moves = 0
+
+    def place(name):
+        if name not in positions:
+            raise SystemExit(f"eco_logic.py: no position for {name}")
+        return positions[name]
+
+    def distance(first, second):
+        (x1, y1), (x2, y2) = place(first), place(second)
+        return abs(x1 - x2) + abs(y1 - y2)
+
+    def output(name):
+        return netlist.pins[name].get("QN") or netlist.pins[name].get("Q")
+
+    while max(len(chain) for chain in chains) > limit:
+        longest = max(chains, key=len)
+        shortest = min(chains, key=len)
+        best = None
+        for index in range(1, len(longest) - 1):
+            flop, before, after = longest[index], longest[index - 1], longest[index + 1]
+            if netlist.pins[flop][SCAN_PIN] != output(before) or netlist.pins[after][SCAN_PIN] != output(flop):
+                continue
+            saving = distance(before, flop) + distance(flop, after) - distance(before, after)
+            for link in range(len(shortest) - 1):
+                first, second = shortest[link], shortest[link + 1]
+                if netlist.pins[second][SCAN_PIN] != output(first):
+                    continue
+                cost = distance(first, flop) + distance(flop, second) - distance(first, second) - saving
+                if best is None or cost < best[0]:
+                    best = (cost, index, link)
+        if best is None:
+            raise SystemExit("eco_logic.py: no flop of the longest chain can move")
+        _, index, link = best
+        flop = longest.pop(index)
+        before, after = longest[index - 1], longest[index]
+        first, second = shortest[link], shortest[link + 1]
+        for name, pin, net in ((after, SCAN_PIN, output(before)), (flop, SCAN_PIN, output(first)),
+                               (second, SCAN_PIN, output(flop))):
+            netlist.connect(name, pin, net)
+            edit.reconnected[(name, pin)] = net
+        shortest.insert(link + 1, flop)
+        moves += 1
+    return moves, limit, [len(chain) for chain in chains]
+
+
 # =============================================================================
 # Output
 # =============================================================================
@@ -580,6 +660,7 @@ def main():
     parser.add_argument("--dont-use", nargs="*", default=[])
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--positions", help="name, x and y of each register, for balance_chains")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -593,6 +674,18 @@ def main():
     if not requests:
         raise SystemExit(f"eco_logic.py: {args.requests} holds no request")
     for words in requests:
+        if words[0] == "balance_chains":
+            if not args.positions:
+                raise SystemExit("eco_logic.py: balance_chains needs --positions")
+            positions = {}
+            with open(args.positions) as handle:
+                for line in handle:
+                    name, x, y = line.split()
+                    positions[name] = (float(x), float(y))
+            moves, limit, lengths = balance_chains(netlist, edit, words[1:], positions)
+            lines.append(f"scan: {moves} flops moved between chains {' '.join(words[1:])}, "
+                         f"at most {limit} flops a chain ({min(lengths)} to {max(lengths)})")
+            continue
         kind, group, register, value = words[:4]
         edit.group = group
         if register not in netlist.cell_of:

@@ -60,6 +60,27 @@ for {set replica 1} {$replica < $rotators} {incr replica} {
 # takes the pushed line's compare out of their fan-in and nowhere else.
 set search_registers [concat [registers_named "u_window.hit_q\["] [registers_named "u_window.entry_q\["]]
 puts $channel "tie_register queue_search [join [registers_named u_copy_path.p7_push\$]] 0 [join $search_registers]"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# The removed registers leave their chains shorter, so flops move from the
+# longest core chains to the shortest, each at the nearest link.
+set core_inputs {}
+for {set index 0} {$index < $scan_chains_core} {incr index} {
+  lappend core_inputs "scan_in\[$index\]"
+}
+puts $channel "balance_chains [join $core_inputs]"
+close $channel
+
+set positions $layout_dir/eco1_positions.txt
+set channel [open $positions w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lassign [$inst getLocation] x y
+    puts $channel "[netlist_name [$inst getName]] $x $y"
+  }
+}
 close $channel
 
 # -----------------------------------------------------------------------------
@@ -69,7 +90,7 @@ set start_netlist $layout_dir/eco1_start.v
 write_verilog $start_netlist
 set edits $layout_dir/eco1_edits.tcl
 exec $python scripts/eco_logic.py $start_netlist --lib {*}[liberty_files ss] --requests $requests \
-  --dont-use {*}$dont_use_cells --edits $edits --report $layout_dir/eco1_logic.rpt >@ stdout 2>@ stderr
+  --dont-use {*}$dont_use_cells --positions $positions --edits $edits --report $layout_dir/eco1_logic.rpt >@ stdout 2>@ stderr
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
