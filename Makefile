@@ -125,7 +125,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH) $(SYNTH_SCRIPT) 2> $(SYNTH_DIR)/synth.log
 	$(PYTHON) scripts/cell_count.py $@ --lib $(LIB_SS) > $(SYNTH_DIR)/cell_count.rst
-	$(PYTHON) scripts/slvt_share.py $@ --max 32 > $(SYNTH_DIR)/slvt_share.txt
+	$(PYTHON) scripts/slvt_share.py $@ --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32 > $(SYNTH_DIR)/slvt_share.txt
 	cat $(SYNTH_DIR)/cell_count.rst $(SYNTH_DIR)/slvt_share.txt
 
 # =============================================================================
@@ -272,10 +272,11 @@ ci:
 OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
 
 # The share is taken from the final netlist that sign-off reads, since
-# repair swaps cells after synthesis.
+# repair swaps cells after synthesis. Fill, tap and decap cells are left out of
+# the count by their LEF class and pins.
 .PHONY: slvt-share
 slvt-share: finish
-	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --max 32
+	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
 .PHONY: signoff
 signoff: gds bumps-check power-views

@@ -15,3 +15,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 015,2d30064,release (make release; SIGNOFF PASS with --release),+57.0,0,+8.2,0,0,25655,52014,release 1.0: sign-off with the release bars and the record of run 013; own checks pass; hand-off views built and checked (run 015)
 020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
 021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
+023,2d30064,SLVT share of 6_final (layout of run 015),,,,,,,52014,SLVT share 1.19% (617 of 52014 standard cells) with 120443 physical-only cells and 10 macros left out by LEF class and pins; 0.98% of 172457 instances before; an all-SLVT copy and an RVT cell fail (run 023)
