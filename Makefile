@@ -259,7 +259,7 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
 # Every step runs even after one fails, so that a landing sees all its faults.
-CI_STEPS         := model source-table function place equiv early floorplan-check
+CI_STEPS         := model source-table function eco-function place equiv early floorplan-check
 
 .PHONY: ci
 ci:
@@ -424,8 +424,14 @@ eco: gds eco-source
 eco-bench: eco-source
 	$(MAKE) --no-print-directory bench $(ECO_VARS)
 
+# The rotator stages that the patched copy builds, against the rotation bits
+# that any offset and lane selects, for every span from 8 to 32
+.PHONY: eco-stages
+eco-stages:
+	$(PYTHON) tests/eco/rotation_stages.py --spans 8-32
+
 .PHONY: eco-function
-eco-function: eco-source
+eco-function: eco-source eco-stages
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO)-function
 
 # The final netlist of the ECO against the patched RTL
