@@ -15,3 +15,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 015,2d30064,release (make release; SIGNOFF PASS with --release),+57.0,0,+8.2,0,0,25655,52014,release 1.0: sign-off with the release bars and the record of run 013; own checks pass; hand-off views built and checked (run 015)
 020,5ea97f0,sign-off power and ir (layout of run 008's flow),,,,,,,,drop report at 1.25 times peak written by make ir-maps: 60.29 mW; worst drop 5.82 mV VDD and 5.74 mV VSS at peak (1.040% and 1.025% at 1.25 times); levels within the budget; bumps 2.32 to 11.01 mA (run 020)
 021,5ea97f0,hand-off views and BIST (layout of run 020),,,,,,,,make handoff: GDS with one top cell; covering LEF with open M7 bands; Liberty of three modes at SS and FF within 0.4 ps of the layout at 21 ports; BIST on the final netlist clean and with two stuck bits; own checks pass (run 021)
+022,d184280,function,,,,,,,,1.0 against the ECO 1 copy: 12 bench runs pass on both; lines 99.113% and 99.111%; branches 95.975% and 95.966%; mutants seed 0 27/30 and 29/30; seed 1 28/30 and 29/30; seed 2 29/30 and 29/30; control 19/20 20/20 19/20 on both; survivors of V1 V2 V4 gone (run 022)
