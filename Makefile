@@ -18,6 +18,7 @@ SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
 RTL_FILES        := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES      := $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES      := $(sort $(wildcard tb/*.sv))
+BENCH_INCLUDE    := tb
 
 FLOW_SDC         := constraints/flow.sdc
 MODE_SDC         := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
@@ -165,7 +166,7 @@ $(BENCH_CELLS):
 	  'endmodule' > $@
 
 $(BENCH_BINARY): $(BENCH_DIR)/inputs.sha $(BENCH_CELLS)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -Itb \
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -I$(BENCH_INCLUDE) \
 	    $(BENCH_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -398,7 +399,7 @@ ECO_START        := $(LAYOUT_DIR)/6_final.odb
 # Settings of the recursive calls that build and check the ECO
 ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG='$(ECO_CONFIG)' \
                     RTL_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/rtl/*.sv))' \
-                    BENCH_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/tb/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(ECO_SOURCE)/tb \
                     ECO_START=$(abspath $(ECO_START)) ECO_SOURCE=$(ECO_SOURCE) \
                     IR_RUN=$(SIGNOFF_OUT)/$(ECO_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(ECO_NAME)
 

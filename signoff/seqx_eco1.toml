@@ -148,3 +148,35 @@ reason = "BIST request, start and select, tck levels held stable while the core 
 scheme = "synchroniser"
 from   = ["u_control.bist_granted$*", "u_mbist.done$*", "u_mbist.busy$*", "u_mbist.fail*"]
 reason = "BIST grant, done, busy and fail, clk levels; fail is stable before done rises and is read only after done"
+
+# =============================================================================
+# ECO 1 targets
+# =============================================================================
+
+# Derived in run 024 from the edit and from run 013 of release 1.0. The edit
+# removes 178 cells; repair may add a few, and no start cell moves.
+[[goal]]
+figure = "cells_removed"
+min    = 178
+
+[[goal]]
+figure = "cells_added"
+max    = 10
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Slack no more than 5 ps below release 1.0 (+57.0 ps setup, +8.2 ps hold)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.052
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
+
+# Cell area no larger than release 1.0's 7,773.84 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 7773.84
