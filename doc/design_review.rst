@@ -211,33 +211,36 @@ A5    ``tdo`` is launched on the falling  minor      The table gives 4.9 ns from
 
 The mutant draws of run 010 left survivors that no sequence of port inputs
 can tell from the design. V1 to V6 sit in logic that no input reaches, so
-the requirement that every cell serves the function is not met there, and
-each is left to the RTL owner. V7 and V8 are enables that save power alone,
-and V9 needed a faulty macro, which the testbench now gives. Each is kept
-below with the reason.
+the requirement that every cell serves the function is not met there. ECO 1
+removes V1, V2 and V4 (specification, section 11), and V3, V5 and V6 stay
+for the reasons given. V7 and V8 are enables that save power alone, and V9
+needed a faulty macro, which the testbench now gives. Each is kept below with
+the reason.
 
 ====  ==================================  =========  ==================================  ======================  ========================
 ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
 ====  ==================================  =========  ==================================  ======================  ========================
-V1    The P4 search also compares the     minor      The line registers hold line        mutant draw of seed 0   open
-      line pushed in that cycle, with                n - 3, so the window serves line    (run 010)
-      its own slot select. A pass issued             n - 4 and older (specification
-      in cycle c reads window line n - 4             5.4). The compare and its select
-      or older, which a pass of cycle                can be removed, and section 5.3 of
+V1    The P4 search also compares the     minor      The line registers hold line        mutant draw of seed 0   closed in ECO 1: the
+      line pushed in that cycle, with                n - 3, so the window serves line    (run 010); ECO 1        compare and its select
+      its own slot select. A pass issued             n - 4 and older (specification      bench, mutants and      are removed (runs 022,
+      in cycle c reads window line n - 4             5.4). The compare and its select    equivalence (runs 022,  024)
+      or older, which a pass of cycle                can be removed, and section 5.3 of  024)
       c - 4 or earlier completed and P7              the specification with them.
       pushed by cycle c, before the
       search in cycle c + 1, so the
       compare never serves a read.
-V2    Bits 16 to 20 of the reach          minor      A start at or beyond 65,536 sets    mutant draw of seed 0   open
-      margin's position sum never decide             the far flag, which passes the      (run 010)
-      a match.                                       reach check alone, so the margin
-                                                     needs 18 bits.
+V2    Bits 16 to 20 of the reach          minor      A start at or beyond 65,536 sets    mutant draw of seed 0   closed in the ECO 1
+      margin's position sum never decide             the far flag, which passes the      (run 010); ECO 1        RTL (18 bits); the
+      a match.                                       reach check alone, so the margin    bench, mutants and      layout keeps the 1.0
+                                                     needs 18 bits.                      equivalence (runs 022,  reach cells, whose
+                                                                                         024)                    function is the same
 V3    The dictionary banks' write enable  minor      A dictionary line is written only   mutant draw of seed 0   no change, the gate
       is gated by reads of the same                  while no frame runs (specification  (run 010)               backs the assertion that
       bank, which never meet a write.                5.5).                                                       the two never meet
-V4    At span 8 the fourth copy rotator   minor      Its 16-lane stage, 256 byte         mutant draw of seed 1   open
-      serves offsets 8 to 10 only, whose             selects, can be tied to no shift.   (run 010)
-      rotation 4o mod 32 is 0, 4 or 8.
+V4    At span 8 the fourth copy rotator   minor      Its 16-lane stage, 256 byte         mutant draw of seed 1   closed in ECO 1: stages
+      serves offsets 8 to 10 only, whose             selects, can be tied to no shift.   (run 010); stage check  of unset rotation bits
+      rotation 4o mod 32 is 0, 4 or 8.                                                   at spans 8 to 32, ECO   are not built, their
+                                                                                         1 runs (runs 022, 024)  four registers go
 V5    The literal room compare tests all  minor      The ring holds at most 128 lines,   mutant draw of seed 1   no change, a few cells
       eight bits of the ring's line                  so bit 7 alone decides.             (run 010)
       count against 128.

@@ -1165,9 +1165,14 @@ constant, or equal to one of its inputs, is removed and its loads move to
 the surviving driver. A cell that keeps a smaller function is replaced in
 place by a library cell no larger than itself, or keeps its master with the
 constant pins joined to another of its inputs where that gives the same
-function. Cells whose outputs then reach nothing are removed. The reach
-margin's upper bits leave no cell of their own in the 1.0 netlist, whose
-sign already equals the 18-bit one below the far flag, so V2 changes the RTL
-and not the layout. The edited netlist is proved equal to the synthesis of
-the patched RTL.
+function. Cells whose outputs then reach nothing are removed. Below the far
+flag the sign of the 1.0 reach margin equals the 18-bit one, and at or above
+it the check passes either way, so the reach cells of the 1.0 netlist
+already compute the patched function, and the edit keeps them. The edited
+netlist is proved equal to the synthesis of the patched RTL.
+
+The four registers leave three core scan chains one flop shorter. The edit
+then moves one flop of the longest core chain into the shortest, at the
+link nearest to it, so that no core chain is longer than the core scan flops
+over the 15 chains.
 
