@@ -456,11 +456,11 @@ ECO_EDITS        := $(ECO_DIR)/layout/eco1_edits.tcl
 
 .PHONY: eco-exceptions
 eco-exceptions: eco
-	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(ECO_CONFIG) > $(ECO_EXCEPTIONS)
+	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(firstword $(ECO_CONFIG)) > $(ECO_EXCEPTIONS)
 
 .PHONY: eco-exceptions-check
 eco-exceptions-check: eco
-	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(ECO_CONFIG) > $(ECO_DIR)/removed.toml
+	$(PYTHON) scripts/eco_exceptions.py $(ECO_EDITS) --name $(firstword $(ECO_CONFIG)) > $(ECO_DIR)/removed.toml
 	cmp $(ECO_DIR)/removed.toml $(ECO_EXCEPTIONS) || { echo "$(ECO_EXCEPTIONS) is out of date: make eco-exceptions"; exit 1; }
 
 .PHONY: eco-signoff
