@@ -18,3 +18,22 @@ seqx,setup_slack_ns,0.057034
 seqx,synth_cells,44062
 seqx,timed_endpoints,66365
 seqx,wire_length_um,782612
+seqx-eco1,bench_copy_bytes_per_cycle,32
+seqx-eco1,bench_latency_cycles,8
+seqx-eco1,bench_literal_bytes_per_cycle,32
+seqx-eco1,bench_sustained_end_ns,12659.5
+seqx-eco1,bench_sustained_start_ns,9646.5
+seqx-eco1,cell_area_um2,7740.81
+seqx-eco1,core_area_um2,52419.8
+seqx-eco1,die_area_um2,54478.7
+seqx-eco1,die_aspect_ratio,1.6257
+seqx-eco1,excepted_endpoints,3112
+seqx-eco1,exceptions,47
+seqx-eco1,hold_slack_ns,0.008234
+seqx-eco1,max_delays_ns,31
+seqx-eco1,period_ns,1
+seqx-eco1,power_mw,60.6581
+seqx-eco1,setup_slack_ns,0.057034
+seqx-eco1,synth_cells,39952
+seqx-eco1,timed_endpoints,66341
+seqx-eco1,wire_length_um,779102
