@@ -11,8 +11,11 @@ corner. Its die is 297.600 x 183.060 um (SEQX Sequence Execution Engine,
 section 7.1), and the figures of each build are in ``runs/``. The block must
 be placed in R0, because its bump phase (section 2) and its M7 bands
 (section 4) are fixed relative to the lower-left corner. The block has one
-supply pair, VDD at 0.7 V and VSS, and no power switches. The sign-off status
-of the build is stated in the README.
+supply pair, VDD at 0.7 V and VSS, and no power switches. The hand-off build
+is ECO 1 on release 1.0, which keeps the 1.0 floorplan, pins, grid and clock
+tree and removes logic that no input reaches (SEQX Sequence Execution Engine,
+section 11). Its ports and their timing budgets are those of release 1.0. The
+sign-off status of both builds is stated in the README.
 
 ----------------------
 2. Bump phase and load
@@ -191,9 +194,10 @@ and 15 on ``apb_pclk``, each within one clock domain, with ``scan_in[n]`` and
 ``scan_out[n]`` side by side on the south edge. The tester holds ``test_mode``
 and ``scan_en`` high, holds the three reset pins steady and shifts both clocks
 at 100 MHz. Chains are stitched by location in each build, so their lengths
-and polarities belong to the build. In the layout of run 013 chains 7 and 14
-hold 633 flops, the other chains on ``clk`` 632 and chain 15 holds 377, and
-``make scan-shift`` traces and prints them for any build. ASAP7 scan flops have only
+and polarities belong to the build. In the ECO 1 layout of run 024 chains 7
+and 8 hold 631 flops, the other chains on ``clk`` 632 and chain 15 holds 377
+(in release 1.0, chains 7 and 14 held 633), and ``make scan-shift`` traces
+and prints them for any build. ASAP7 scan flops have only
 an inverted output, so a chain's output is the inverse of its input stream
 when its flops and inverters invert an odd number of times.
 
@@ -229,9 +233,10 @@ literal bank (runs 013 and 015).
 9. Hand-off views
 -----------------
 
-``make handoff`` builds the views below in ``build/seqx/handoff/`` from the
-final layout, and checks them against it (section 10). They are never
-committed.
+``make eco-handoff`` builds the views below in ``build/seqx_eco1/handoff/``
+from the final layout of ECO 1, and checks them against it (section 10).
+``make handoff`` does the same for release 1.0 in ``build/seqx/handoff/``.
+The views are never committed.
 
 ==========================  ==============================================================
 View                        Content and use
@@ -287,7 +292,7 @@ when any of the following does not hold:
 
 The sample holds one or two ports of every interface and of both scan clocks.
 Run 021 records the check and the inputs that it was seen to fail on, and
-run 015 its pass on the release build.
+runs 015 and 026 its pass on the release builds of 1.0 and ECO 1.
 
 ----------------
 11. Known limits
@@ -316,10 +321,11 @@ The hand-off rests on the points below.
   to 21 ps more hold slack (OpenSTA).
 * The scan input ports meet their first scan flops with the least hold
   margin, because a port path shares no clock path with its flop and takes
-  the whole derate of the tree. The ECO stage repairs them on the extracted
-  parasitics, and in run 013 the worst hold in the flow's own timing was
-  8.5 ps at FF, against 8.2 ps in the sign-off's. A chip team that times
-  flat with the hand-off SPEF will see about the same margin.
+  the whole derate of the tree. The repair stage of release 1.0 mends them
+  on the extracted parasitics, and in run 013 the worst hold in the flow's
+  own timing was 8.5 ps at FF, against 8.2 ps in the sign-off's. ECO 1 kept
+  these paths, and both timers gave 8.2 ps in run 024. A chip team that
+  times flat with the hand-off SPEF will see about the same margin.
 * The BIST simulation ran on the final netlist without annotated delays, with
   the kit's cell models and the project's macro models.
 * ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked

@@ -18,6 +18,21 @@ Every figure below comes from one sign-off run of the power and drop checks on
 the final layout, which the sentence before each table names. The tables and
 maps are written by ``make ir-maps`` from that run's output (section 6).
 
+The hand-off build is ECO 1 on release 1.0, and the tables come from its
+sign-off run, run 024. ECO 1 removed logic and left the grid as it was, so
+its figures stay close to those of release 1.0 in run 013, as the table below
+shows.
+
+==========================  ================  ================
+Figure                      Release 1.0       ECO 1
+                            (run 013)         (run 024)
+==========================  ================  ================
+Power at peak               60.68 mW          60.66 mW
+Logic power                 10.91 mW          10.90 mW
+Worst drop at 1.25 x, VDD   12.00 mV (1.72%)  12.00 mV (1.72%)
+Worst drop at 1.25 x, VSS   12.26 mV (1.75%)  12.26 mV (1.75%)
+==========================  ================  ================
+
 -------
 2. Load
 -------
