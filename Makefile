@@ -281,13 +281,15 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
-# Release 1.0 and ECO 1, each with the sign-off command and its own checks
+# Release 1.0 and ECO 1, each with the sign-off command and its own checks,
+# and the hand-off views of ECO 1 with their check
 .PHONY: signoff
 signoff: gds bumps-check power-views eco eco-exceptions-check
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
