@@ -13,7 +13,10 @@ the copy, and ran ``flow/seqx/eco1.tcl`` on the 1.0 final database. The edit,
 routing and extraction took about a minute. The sign-off run of
 ``signoff/seqx_eco1.toml`` took 21 minutes and ended in ``SIGNOFF PASS`` with
 29 checks passed, the frozen layout and the ECO's goals among them, and wrote
-the ``seqx-eco1`` rows of ``runs/signoff.csv``. Every project check then passed
+the ``seqx-eco1`` rows of ``runs/signoff.csv``. Its gate-level check ran all
+twelve bench runs on the synthesis of the patched RTL and on the ECO's final
+netlist, from three random starts and from all ones, and all 24 items
+passed. Every project check then passed
 on the ECO's final layout: scan shift, four-state reset on the final netlist,
 SLVT share, BIST on the final netlist, clock report and drop report.
 
