@@ -143,7 +143,7 @@ class Netlist:
         self.loads = collections.defaultdict(set)
         self.driver = {}
         self.port_nets = set()
-        for direction, names in PORT.findall(text):
+        for _, names in PORT.findall(text):
             for name in names.split(","):
                 self.port_nets.add(name.strip())
         for left, right in ASSIGN.findall(text):
@@ -467,7 +467,6 @@ def tie_in_cone(netlist, edit, register, value, targets):
     """The register reads as value inside the targets' fan-in and nowhere else."""
     cone = fan_in_cone(netlist, edit, targets)
     exclusive = exclusive_part(netlist, edit, cone, targets)
-    cell = edit.cell(register)
     output_pin = "QN" if "QN" in netlist.pins[register] else "Q"
     start = (netlist.pins[register][output_pin], value ^ (output_pin == "QN"))
     queue = [start]
@@ -484,7 +483,6 @@ def tie_in_cone(netlist, edit, register, value, targets):
                 reached += 1
             elif load in cone:
                 shared = edit.cell(load)
-                free = {p: None for p in shared.inputs}
                 table = shared.table()
                 values = set()
                 for row in range(1 << len(shared.inputs)):
