@@ -1125,8 +1125,11 @@ layers). The measured results of every run are in ``runs/``.
 ECO 1 removes three pieces of logic of release 1.0 that no sequence of port
 inputs reaches (findings V1, V2 and V4 of the design review). Release 1.0
 keeps its RTL and scripts, and ECO 1 is a set of patches to a copy of the
-RTL and an edit of the 1.0 routed database. Its function is that of release
-1.0 at every port.
+RTL and an edit of the 1.0 routed database. The removed logic never
+decides a value at a port, for the reasons in the table below, so ECO 1
+behaves at its ports as release 1.0 does. Every testbench run passes on both
+(runs 022 and 024), and no proof of the ECO against the 1.0 RTL was reached,
+since the two differ in states that the design never enters.
 
 The table below gives each change, the reason why the removed logic is
 never used, and the section that describes the logic.
