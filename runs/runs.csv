@@ -18,3 +18,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 022,d184280,function,,,,,,,,1.0 against the ECO 1 copy: 12 bench runs pass on both; lines 99.113% and 99.111%; branches 95.975% and 95.966%; mutants seed 0 27/30 and 29/30; seed 1 28/30 and 29/30; seed 2 29/30 and 29/30; control 19/20 20/20 19/20 on both; survivors of V1 V2 V4 gone (run 022)
 023,2d30064,SLVT share of 6_final (layout of run 015),,,,,,,52014,SLVT share 1.19% (617 of 52014 standard cells) with 120443 physical-only cells and 10 macros left out by LEF class and pins; 0.98% of 172457 instances before; an all-SLVT copy and an RVT cell fail (run 023)
 024,244b429,sign-off of ECO 1 (whole; SIGNOFF PASS),+57.0,0,+8.2,0,0,25622,51836,ECO 1 on the 1.0 database: 178 cells removed and 1723 replaced in place; none added or moved; frozen check passes; record written for seqx-eco1; own checks pass; drop 1.40% at 60.66 mW; mutants 96.7% (run 024)
+025,244b429,DRC of ECO 1 on draws 1 to 4 (layout of run 024),,,,,0,,,five draws of 114 windows each pass with no judged marker; stock classes as in run 014 but M4.S.5 and M5.S.5 a few percent lower (run 025)
