@@ -37,11 +37,12 @@ Judged markers            0         0         0         0         0
 Windows judged          114       114       114       114       114
 =================  ========  ========  ========  ========  ========
 
-The M8 class and the classes of the cell layers give the same counts as
+The M8 class and six of the cell layers' classes give the same counts as
 release 1.0 in run 014, draw by draw, so the draws fell on the same windows.
-Only the routing classes moved: M4.S.5 fell by 1.9 to 3.4% and M5.S.5 by
-1.4 to 4.5%, V5.M6.AUX.2 and the M1 and LIG classes by under 1%, with the
-wires that the edit removed and rerouted. The GDS held every wire, via and pin
+The classes that the edit's cells and wires touch moved: M4.S.5 fell by 1.9
+to 3.4% and M5.S.5 by 1.4 to 4.5%, and V5.M6.AUX.2, M1.S.2 and LIG.S.4-5 by
+under 1%, with the cells that the edit removed or replaced and the nets that
+it rerouted. The GDS held every wire, via and pin
 of the database in each draw, and no cell differed between them.
 
 3. Not checked
