@@ -471,6 +471,12 @@ eco-signoff: eco eco-exceptions-check power-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# The cells that the edit removed or replaced, over the 1.0 placement
+.PHONY: eco-map
+eco-map: eco
+	$(PYTHON) scripts/eco_map.py $(LAYOUT_DIR)/6_final.def $(ECO_DIR)/layout/6_final.def doc/images/eco1_edit.png \
+	    --lef $(MACRO_LEF)
+
 .PHONY: eco-handoff
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff $(ECO_VARS)

@@ -74,6 +74,15 @@ AO32x1, AO21x1           AND2x2, AND3x2           3
 OA331x1 and others       the same, rewired        74
 =======================  =======================  =======
 
+The picture below shows where the edit worked on the die, with the removed
+cells in red and the replaced ones in orange over the 1.0 placement in grey
+and the macros in dark grey, as ``make eco-map`` draws it with
+``scripts/eco_map.py``. The rotator cells lie in the lower half right of the
+die's centre, and the small group above them is the queue search's.
+
+.. image:: ../doc/images/eco1_edit.png
+   :width: 480
+
 The removed cells' sites took fill, the touched nets (2,856) were routed
 again by incremental global and detailed routing with no overflow and no
 router violation, and the extracted timing showed no violation, so no repair
