@@ -19,3 +19,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 023,2d30064,SLVT share of 6_final (layout of run 015),,,,,,,52014,SLVT share 1.19% (617 of 52014 standard cells) with 120443 physical-only cells and 10 macros left out by LEF class and pins; 0.98% of 172457 instances before; an all-SLVT copy and an RVT cell fail (run 023)
 024,244b429,sign-off of ECO 1 (whole; SIGNOFF PASS),+57.0,0,+8.2,0,0,25622,51836,ECO 1 on the 1.0 database: 178 cells removed and 1723 replaced in place; none added or moved; frozen check passes; record written for seqx-eco1; own checks pass; drop 1.40% at 60.66 mW; mutants 96.7% (run 024)
 025,244b429,DRC of ECO 1 on draws 1 to 4 (layout of run 024),,,,,0,,,five draws of 114 windows each pass with no judged marker; stock classes as in run 014 but M4.S.5 and M5.S.5 a few percent lower (run 025)
+026,03fd345,release 1.1 (make release; SIGNOFF PASS with --release for seqx and seqx-eco1),+57.0,0,+8.2,0,0,25622,51836,release 1.1: both configurations pass the release bars and the record; own checks and hand-off views of both pass; layouts equal to runs 015 and 024 (run 026)
