@@ -405,18 +405,23 @@ ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG='$(ECO_CONFIG)' \
                     ECO_START=$(abspath $(ECO_START)) ECO_SOURCE=$(ECO_SOURCE) \
                     IR_RUN=$(SIGNOFF_OUT)/$(ECO_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(ECO_NAME)
 
-# The patched copy is made again only when a source or a patch changes.
+# $(call source_copy,FOLDER,PATCHES,DESIGN_OPTIONS): a copy of rtl/ and tb/
+# with the patches applied in order and its design description, made again
+# only when a source, a patch or the options change
+source_copy       = mkdir -p $(1) && \
+                    { sha256sum $(RTL_FILES) $(BENCH_FILES) $(2) design.json scripts/eco_design.py; \
+                      echo '$(3)'; } | sha256sum > $(1)/inputs.sha.new && \
+                    if cmp -s $(1)/inputs.sha.new $(1)/inputs.sha; then rm $(1)/inputs.sha.new; else \
+                      rm -rf $(1)/rtl $(1)/tb && cp -r rtl tb $(1)/ && \
+                      for patch in $(2); do \
+                        echo "source copy: $$patch"; patch -d $(1) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+                      done && \
+                      $(PYTHON) scripts/eco_design.py design.json $(1) $(3) > $(1)/design.json && \
+                      mv $(1)/inputs.sha.new $(1)/inputs.sha; fi
+
 .PHONY: eco-source
 eco-source:
-	@mkdir -p $(ECO_SOURCE)
-	@{ sha256sum $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) design.json; } | sha256sum > $(ECO_SOURCE)/inputs.sha.new
-	@if cmp -s $(ECO_SOURCE)/inputs.sha.new $(ECO_SOURCE)/inputs.sha; then rm $(ECO_SOURCE)/inputs.sha.new; else \
-	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
-	  for patch in $(ECO_PATCHES); do \
-	    echo "eco: $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
-	  done && \
-	  $(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json && \
-	  mv $(ECO_SOURCE)/inputs.sha.new $(ECO_SOURCE)/inputs.sha; fi
+	@$(call source_copy,$(ECO_SOURCE),$(ECO_PATCHES),)
 
 # The 1.0 layout, then the ECO's edit, repair, finish and views
 .PHONY: eco
@@ -480,6 +485,78 @@ eco-map: eco
 .PHONY: eco-handoff
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff $(ECO_VARS)
+
+# =============================================================================
+# Speed grade seqx_1g2: 1.2 GHz
+# =============================================================================
+
+# A new layout of release 1.1's function, the 1.0 RTL with the patches of
+# ECO 1, at a core clock of 833 ps, in the 1.0 outline, pins and bump array.
+# Changes that timing needs are further patches in grade/seqx_1g2/, applied
+# after ECO 1's to the grade's own copy. The grade has its own constraints
+# and layout settings and stages; the 1.0 files stay as they are.
+GRADE            := $(DESIGN)_1g2
+GRADE_DIR        := build/$(GRADE)
+GRADE_SOURCE     := $(GRADE_DIR)/source
+GRADE_PATCHES    := $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_CONFIG     := signoff/$(GRADE).toml
+GRADE_SDC_DIR    := constraints/$(GRADE)
+GRADE_FLOW_DIR   := flow/$(GRADE)
+GRADE_PERIOD_NS  := 0.833
+GRADE_DESIGN     := --clock clk=$(GRADE_PERIOD_NS) --flow-config $(GRADE_FLOW_DIR)/settings.tcl \
+                    --flow-sdc $(GRADE_SDC_DIR)/flow.sdc
+
+# Settings of the recursive calls that build and check the grade
+GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) SIGNOFF_CONFIG='$(GRADE_CONFIG)' \
+                    RTL_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_SOURCE)/tb \
+                    BENCH_PERIOD=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+                    MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
+                    CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
+                    IR_RUN=$(SIGNOFF_OUT)/$(GRADE) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE)
+
+.PHONY: grade-source
+grade-source:
+	@$(call source_copy,$(GRADE_SOURCE),$(GRADE_PATCHES),$(GRADE_DESIGN))
+
+.PHONY: grade-bench
+grade-bench: grade-source
+	$(MAKE) --no-print-directory bench $(GRADE_VARS)
+
+.PHONY: grade-synth
+grade-synth: grade-source
+	$(MAKE) --no-print-directory synth $(GRADE_VARS)
+
+# Layout stages of the grade, by name: make grade-place, grade-cts, ...
+GRADE_STAGES     := floorplan pdn scan place cts route finish gds images
+
+.PHONY: $(addprefix grade-,$(GRADE_STAGES))
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-source
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# The grade from the RTL to its final layout and timing views
+.PHONY: grade
+grade: grade-gds
+
+.PHONY: grade-function
+grade-function: grade-source
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE)-function
+
+# The setup paths of a stage at the slow corner, grouped by unit, start and
+# end: PLAN_STAGE=4_place by default, all endpoints within PLAN_SLACK_PS
+PLAN_STAGE       ?= 4_place
+PLAN_SLACK_PS    ?= 0
+PLAN_DIR         := $(GRADE_DIR)/plan
+
+.PHONY: grade-plan
+grade-plan:
+	@[ -f $(GRADE_DIR)/layout/$(PLAN_STAGE).odb ] || { echo "no $(GRADE_DIR)/layout/$(PLAN_STAGE).odb: make grade-place"; exit 1; }
+	mkdir -p $(PLAN_DIR)
+	FLOW_DIR=$(GRADE_FLOW_DIR) LAYOUT_DIR=$(GRADE_DIR)/layout FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+	PLAN_STAGE=$(PLAN_STAGE) PLAN_SLACK_PS=$(PLAN_SLACK_PS) PLAN_OUT=$(PLAN_DIR)/$(PLAN_STAGE).tsv \
+	    $(PNR) $(PNR_FLAGS) scripts/path_plan.tcl > $(PLAN_DIR)/$(PLAN_STAGE).log 2>&1 \
+	    || { tail -20 $(PLAN_DIR)/$(PLAN_STAGE).log; exit 1; }
+	$(PYTHON) scripts/path_plan.py $(PLAN_DIR)/$(PLAN_STAGE).tsv --period-ns $(GRADE_PERIOD_NS) | tee $(PLAN_DIR)/$(PLAN_STAGE).txt
 
 # =============================================================================
 # Release

@@ -11,7 +11,7 @@ FLOW_SDC         ?= constraints/flow.sdc
 PYTHON           ?= python3
 export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC
 
-FLOW_DIR         := flow/seqx
+FLOW_DIR         ?= flow/seqx
 FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(wildcard flow/lib/*.tcl)
 IMAGE_DIR        := doc/images
 VIEW_CORNERS     := ss ff

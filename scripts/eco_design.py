@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# eco_design.py : design description of a patched source copy
+# eco_design.py : design description of a patched source copy (an ECO or a
+# speed grade)
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -15,6 +16,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("source", help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target of a speed grade, in ns")
+    parser.add_argument("--flow-config", help="the layout settings of a speed grade")
+    parser.add_argument("--flow-sdc", action="append", help="the layout constraints of a speed grade")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -23,6 +28,16 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     bench["inc"] = [moved(path, args.source) for path in bench.get("inc", [])]
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        if port not in clocks or not period:
+            raise SystemExit(f"eco_design.py: no clock {port!r}, or no period, in {setting!r}")
+        clocks[port]["period_ns"] = clocks[port]["target_ns"] = float(period)
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
     print(json.dumps(design, indent=2))
 
 
