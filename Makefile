@@ -14,14 +14,17 @@ include tools/tools.mk
 
 DESIGN           := seqx
 SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
+LIMITS_FILE      := signoff/$(DESIGN).limits.toml
 
 RTL_FILES        := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES      := $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES      := $(sort $(wildcard tb/*.sv))
 BENCH_INCLUDE    := tb
 
+FLOW_DIR         := flow/$(DESIGN)
 FLOW_SDC         := constraints/flow.sdc
-MODE_SDC         := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+MODE_SDC_DIR     := constraints
+MODE_SDC         := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/shift.sdc $(MODE_SDC_DIR)/bist.sdc
 
 # Reserved M7 bands: the middle 50 tracks of every 150, widened by half a
 # wire on each side, as the floorplan blocks them
@@ -83,7 +86,7 @@ SIGNOFF_OUT      := build/signoff
 
 export DESIGN FLOW_HOME SIGNOFF_HOME PLATFORM_DIR LIB_DIR LEF_DIR
 export TECH_LEF SC_LEF MACRO_LEF MACRO_LIB LIB_SS LIB_TT LIB_FF DONT_USE_CELLS
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND
+export SYNTH_NETLIST FLOW_DIR FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND
 export PNR PNR_FLAGS PNR_THREADS OPENROAD OPENROAD_FLAGS KLAYOUT STA PYTHON
 
 # Project checks of scan, reset, BIST, clock tree and drop
@@ -257,10 +260,10 @@ function:
 
 .PHONY: floorplan-check
 floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --settings $(FLOW_DIR)/settings.tcl
 
 # Every step runs even after one fails, so that a landing sees all its faults.
-CI_STEPS         := model source-table function eco-function place equiv early floorplan-check
+CI_STEPS         := model source-table function eco-function grade-function place equiv early floorplan-check
 
 .PHONY: ci
 ci:
@@ -281,15 +284,19 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
-# Release 1.0 and ECO 1, each with the sign-off command and its own checks,
-# and the hand-off views of ECO 1 with their check
+# Release 1.0, ECO 1 and the 1.2 GHz grade, each with the sign-off command
+# and its own checks, and the hand-off views of ECO 1 and the grade with
+# their checks
 .PHONY: signoff
-signoff: gds bumps-check power-views eco eco-exceptions-check
+signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -297,6 +304,22 @@ own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
+
+# Global route overflow at growing M4 to M7 reserves, on the clock tree
+# stage, to find the reserve at which the layout stops routing
+RESERVES         := 0.10 0.12 0.14 0.16 0.18 0.20 0.25 0.30
+RESERVE_DIR      := $(BUILD_DIR)/reserve
+
+.PHONY: route-reserve
+route-reserve:
+	@[ -f $(LAYOUT_DIR)/5_cts.odb ] || { echo "no $(LAYOUT_DIR)/5_cts.odb: make cts"; exit 1; }
+	mkdir -p $(RESERVE_DIR)
+	@for reserve in $(RESERVES); do \
+	  RESERVE=$$reserve RESERVE_REPORT=$(RESERVE_DIR)/$$reserve.rpt \
+	    $(PNR) $(PNR_FLAGS) scripts/route_reserve.tcl > $(RESERVE_DIR)/$$reserve.log 2>&1 \
+	    || { tail -5 $(RESERVE_DIR)/$$reserve.log; exit 1; }; \
+	  grep '^RESERVE' $(RESERVE_DIR)/$$reserve.log || { echo "$(RESERVE_DIR)/$$reserve.log: no result"; exit 1; }; \
+	done
 
 # =============================================================================
 # Drop report
@@ -324,7 +347,7 @@ ir-levels:
 	  [ -f $(IR_MAP_RUN)/$$file ] || { echo "no $(IR_MAP_RUN)/$$file: make ir-drop or signoff"; exit 1; }; \
 	done
 	rm -rf $(IR_LEVELS_DIR) && mkdir -p $(IR_LEVELS_DIR)
-	macros=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' signoff/$(DESIGN).limits.toml); \
+	macros=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(LIMITS_FILE)); \
 	for net in VDD VSS; do \
 	  sources=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{l} {x} {y}" for l, x, y in tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]]))' $(BUMP_LIST) $$net); \
 	  IR_DATABASE=$(IR_MAP_RUN)/layout/final.odb IR_POWER=$(IR_MAP_RUN)/power/instances.tsv IR_NET=$$net \
@@ -340,7 +363,7 @@ ir-maps:
 	@[ -n "$(IR_RUN_NAME)" ] || { echo "name the run that the figures come from: IR_RUN_NAME='run NNN'"; exit 1; }
 	$(MAKE) --no-print-directory ir-levels
 	$(PYTHON) scripts/ir_maps.py $(IR_MAP_RUN) --def $(IR_MAP_RUN)/layout/final.def --bumps $(BUMP_LIST) \
-	    --limits signoff/$(DESIGN).limits.toml --levels $(IR_LEVELS_DIR) --supply $(IR_SUPPLY_V) \
+	    --limits $(LIMITS_FILE) --levels $(IR_LEVELS_DIR) --supply $(IR_SUPPLY_V) \
 	    --scale $(IR_LOAD_SCALE) --limit $(IR_LIMIT_PCT) --run-name "$(IR_RUN_NAME)" \
 	    --images doc/images --tables $(IR_TABLES_DIR)
 
@@ -374,7 +397,7 @@ views-check:
 	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
 	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
 	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
-	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(MODE_SDC_DIR)/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
 	      $(foreach corner,$(HANDOFF_CORNERS),--model $(mode) $(corner) $(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib)) \
 	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(HANDOFF_DIR)/check --jobs 4 \
 	    --layout-timer "$(PNR) $(PNR_FLAGS)" --model-timer "$(STA) -no_init -exit" \
@@ -507,12 +530,12 @@ GRADE_DESIGN     := --clock clk=$(GRADE_PERIOD_NS) --flow-config $(GRADE_FLOW_DI
                     --flow-sdc $(GRADE_SDC_DIR)/flow.sdc
 
 # Settings of the recursive calls that build and check the grade
-GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) SIGNOFF_CONFIG='$(GRADE_CONFIG)' \
+GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) SIGNOFF_CONFIG='$(GRADE_CONFIG)' LIMITS_FILE=signoff/$(GRADE).limits.toml \
                     RTL_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_SOURCE)/tb \
-                    BENCH_PERIOD=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+                    BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
                     MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
-                    CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
+                    CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/1_floorplan.def \
                     IR_RUN=$(SIGNOFF_OUT)/$(GRADE) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE)
 
 .PHONY: grade-source
@@ -532,6 +555,7 @@ GRADE_STAGES     := floorplan pdn scan place cts route finish gds images
 
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-source
+	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # The grade from the RTL to its final layout and timing views
@@ -541,6 +565,38 @@ grade: grade-gds
 .PHONY: grade-function
 grade-function: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE)-function
+
+# The grade's grid keeps the committed feed points of the bump array.
+.PHONY: grade-bumps-check
+grade-bumps-check: grade-pdn
+	$(MAKE) --no-print-directory bumps-check $(GRADE_VARS)
+
+# Project checks of the grade's final layout; reset and BIST run on the
+# final netlist, BIST at the grade's clock
+GRADE_OWN_CHECKS := slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: grade-own-checks
+grade-own-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_VARS) OWN_CHECKS="$(GRADE_OWN_CHECKS)" \
+	    RESET_NETLIST=$(GRADE_DIR)/layout/6_final.v
+
+.PHONY: grade-signoff
+grade-signoff: grade grade-bumps-check power-views
+	status=0; $(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	exit $$status
+
+.PHONY: grade-handoff
+grade-handoff: grade
+	$(MAKE) --no-print-directory handoff $(GRADE_VARS)
+
+.PHONY: grade-route-reserve
+grade-route-reserve:
+	$(MAKE) --no-print-directory route-reserve $(GRADE_VARS)
+
+.PHONY: grade-signoff-release
+grade-signoff-release:
+	$(SIGNOFF) run $(GRADE_CONFIG) --release
 
 # The setup paths of a stage at the slow corner, grouped by unit, start and
 # end: PLAN_STAGE=4_place by default, all endpoints within PLAN_SLACK_PS
@@ -566,7 +622,8 @@ grade-plan:
 # wildcard could pick up, and an empty build folder. The layout is built from
 # the RTL, then each step below runs, even after one fails, and any failure
 # fails the release.
-RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff
+RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
+                    grade-signoff-release grade-own-checks grade-handoff
 
 .PHONY: release
 release:
@@ -574,7 +631,8 @@ release:
 	  || { git status --short; echo "release: commit or remove these files first"; exit 1; }
 	$(MAKE) --no-print-directory clean
 	status=0; \
-	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check || { echo "release: build failed"; status=1; }; \
+	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check \
+	    || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
 	done; \
@@ -595,4 +653,4 @@ validate:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(SIGNOFF_OUT)

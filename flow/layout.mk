@@ -43,8 +43,18 @@ finish:    $(LAYOUT_DIR)/6_final.odb
 gds:       $(LAYOUT_DIR)/6_final.gds views
 views:     $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
+ifdef FLOORPLAN_REFERENCE
+# A speed grade takes the outline, pins and macro places of the 1.0 floorplan.
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) \
+                               $(FLOORPLAN_REFERENCE) scripts/floorplan_reference.py
+	mkdir -p $(LAYOUT_DIR)
+	$(PYTHON) scripts/floorplan_reference.py $(FLOORPLAN_REFERENCE) --macro fakeram7_256x256 --macro fakeregfile_128x64 \
+	    > $(LAYOUT_DIR)/reference_floorplan.tcl
+	$(call run_stage,floorplan,1_floorplan)
+else
 $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON)
 	$(call run_stage,floorplan,1_floorplan)
+endif
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl
 	$(call run_stage,pdn,2_pdn)
@@ -106,6 +116,7 @@ images: $(LAYOUT_DIR)/4_place.odb
 
 HANDOFF_DIR      ?= build/seqx/handoff
 VIEW_MODES       := func shift bist
+MODE_SDC_DIR     ?= constraints
 
 HANDOFF_VIEWS    := $(addprefix $(HANDOFF_DIR)/seqx.,gds lef v spef) \
                     $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/seqx_$(mode).sdc \
@@ -132,19 +143,19 @@ $(HANDOFF_DIR)/seqx.lef: $(LAYOUT_DIR)/6_final.odb scripts/abstract_lef.py
 	$(PYTHON) scripts/abstract_lef.py $(LAYOUT_DIR)/6_final.lef $@ \
 	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND)
 
-$(HANDOFF_DIR)/seqx_%.sdc: $(LAYOUT_DIR)/6_final.odb constraints/%.sdc scripts/mode_sdc.tcl
+$(HANDOFF_DIR)/seqx_%.sdc: $(LAYOUT_DIR)/6_final.odb $(MODE_SDC_DIR)/%.sdc scripts/mode_sdc.tcl
 	mkdir -p $(dir $@)
-	MODE_SDC=constraints/$*.sdc MODE_SDC_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/mode_sdc.tcl \
+	MODE_SDC=$(MODE_SDC_DIR)/$*.sdc MODE_SDC_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/mode_sdc.tcl \
 	    > $(HANDOFF_DIR)/seqx_$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/seqx_$*_sdc.log; exit 1; }
 
 # $(call mode_view,MODE,CORNER): the timing model of one mode and corner, in
 # a session and a folder of its own, since the view script writes its
 # filtered constraints beside the layout that it reads.
 define mode_view
-$(HANDOFF_DIR)/seqx_$(1)_$(2).lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl constraints/$(1).sdc
+$(HANDOFF_DIR)/seqx_$(1)_$(2).lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODE_SDC_DIR)/$(1).sdc
 	rm -rf $(HANDOFF_DIR)/views/$(1)_$(2) && mkdir -p $(HANDOFF_DIR)/views/$(1)_$(2)
 	ln -s $$(realpath $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef) $(HANDOFF_DIR)/views/$(1)_$(2)/
-	VIEW_CORNER=$(2) FLOW_SDC=constraints/$(1).sdc LAYOUT_DIR=$(HANDOFF_DIR)/views/$(1)_$(2) \
+	VIEW_CORNER=$(2) FLOW_SDC=$(MODE_SDC_DIR)/$(1).sdc LAYOUT_DIR=$(HANDOFF_DIR)/views/$(1)_$(2) \
 	    $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/views.tcl > $(HANDOFF_DIR)/views/$(1)_$(2)/views.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/views/$(1)_$(2)/views.log; exit 1; }
 	cp $(HANDOFF_DIR)/views/$(1)_$(2)/6_final_$(2).lib $$@

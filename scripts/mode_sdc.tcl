@@ -2,7 +2,7 @@
 # mode_sdc.tcl : one mode's constraints, written out on the final layout
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/../flow/seqx/setup.tcl
+source [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow/seqx"}]/setup.tcl
 set corners [list ss]
 set_thread_count $threads
 read_db $layout_dir/6_final.odb

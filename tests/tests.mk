@@ -90,6 +90,8 @@ BIST_NETLIST     ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SYNTH_N
 
 # Faults as macro path, read data bit, stuck value and expected fail bits
 # (window bank 2 is fail bit 2, literal bank 1 is fail bit 7)
+BIST_PERIOD_NS   ?= 1.0
+
 BIST_FAULTS      := u_window.g_schedule[2].,77,0,004 u_literal_buffer.g_bank[1].,5,1,080
 
 # Renamed run-time copies of the macro models, for the wrappers that record
@@ -107,7 +109,7 @@ $(BIST_DIR)/faulty/%_model.sv: rtl/models/%.sv
 bist_faults       = number=0; for fault in $(BIST_FAULTS); do \
                       IFS=, read -r macro bit value expect <<< "$$fault"; number=$$((number + 1)); \
                       echo "BIST with $$macro bit $$bit stuck at $$value"; \
-                      $(call run_bench,$(1),seqx_bist_tb,$(2) "+fault_macro=$$macro" \
+                      $(call run_bench,$(1),seqx_bist_tb,$(2) +period_ns=$(BIST_PERIOD_NS) "+fault_macro=$$macro" \
                           +fault_bit=$$bit +fault_value=$$value +expect_fail=$$expect,$(3)_$$number.log,BIST); \
                     done
 
@@ -119,7 +121,7 @@ bist-rtl: $(CELL_MODELS) $(BIST_MODELS)
 	mkdir -p $(BIST_DIR)/rtl
 	printf '%s\n' $(CELL_MODELS) $(BIST_MODELS) $(BIST_WRAPPERS) $(RTL_FILES) $(BIST_BENCH) > $(BIST_DIR)/rtl/bist.f
 	@echo "BIST on the RTL"
-	@$(call run_bench,$(BIST_DIR)/rtl/bist.f,seqx_bist_tb,,$(BIST_DIR)/rtl/clean.log,BIST)
+	@$(call run_bench,$(BIST_DIR)/rtl/bist.f,seqx_bist_tb,+period_ns=$(BIST_PERIOD_NS),$(BIST_DIR)/rtl/clean.log,BIST)
 	@$(call bist_faults,$(BIST_DIR)/rtl/bist.f,,$(BIST_DIR)/rtl/fault)
 
 # The same on the netlist
@@ -128,7 +130,7 @@ bist-gate: $(CELL_MODELS) $(BIST_MODELS) bist-rtl
 	@[ -f $(BIST_NETLIST) ] || { echo "no netlist $(BIST_NETLIST): make synth"; exit 1; }
 	printf '%s\n' $(CELL_MODELS) $(BIST_MODELS) $(BIST_WRAPPERS) $(BIST_NETLIST) $(BIST_BENCH) > $(BIST_DIR)/bist.f
 	@echo "BIST on $(BIST_NETLIST)"
-	@$(call run_bench,$(BIST_DIR)/bist.f,seqx_bist_tb,$(SIM_GATE_OPTIONS),$(BIST_DIR)/clean.log,BIST)
+	@$(call run_bench,$(BIST_DIR)/bist.f,seqx_bist_tb,$(SIM_GATE_OPTIONS) +period_ns=$(BIST_PERIOD_NS),$(BIST_DIR)/clean.log,BIST)
 	@$(call bist_faults,$(BIST_DIR)/bist.f,$(SIM_GATE_OPTIONS),$(BIST_DIR)/fault)
 
 # =============================================================================

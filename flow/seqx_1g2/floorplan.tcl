@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : seqx_1g2 outline, macros, pins and M7 reserve
+# floorplan.tcl : seqx_1g2 outline, pins and macros from the 1.0 floorplan
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -8,131 +8,55 @@ open_netlist
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The 1.0 floorplan's outline, core, pins and macros, read from its DEF
+source $layout_dir/reference_floorplan.tcl
+
 # -----------------------------------------------------------------------------
-# Outline and the synthesized area
+# Outline
 # -----------------------------------------------------------------------------
-set cell_area 0.0
-set macro_area 0.0
+lassign $reference_die die_x0 die_y0 die_x1 die_y1
+if {abs($die_x1 - $die_x0 - $die_width) > 1e-6 || abs($die_y1 - $die_y0 - $die_height) > 1e-6} {
+  error "floorplan: the reference die is [expr {$die_x1 - $die_x0}] x [expr {$die_y1 - $die_y0}] um, not $die_width x $die_height"
+}
+lassign $reference_core core_x0 core_y0 core_x1 core_y1
+
+suppress_message PPL 70
+initialize_floorplan -die_area $reference_die -core_area $reference_core -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# Each macro goes where the 1.0 floorplan put it, unless macro_moves in the
+# settings gives it another place and orientation.
 set rams {}
 set regfiles {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    switch [$master getName] \
-      $macro_ram     { lappend rams $inst } \
-      $macro_regfile { lappend regfiles $inst } \
-      default        { error "floorplan: unexpected macro [$inst getName]" }
+set placed 0
+foreach entry $reference_macros {
+  lassign $entry name master x y orientation
+  if {[dict exists $macro_moves $name]} {
+    lassign [dict get $macro_moves $name] x y orientation
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "floorplan: no $master named $name in the netlist"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  if {$master eq $macro_ram} {
+    lappend rams $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    lappend regfiles $inst
+  }
+  incr placed
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    error "floorplan: macro [$inst getName] has no place in the reference"
   }
 }
 if {[llength $rams] != 6 || [llength $regfiles] != 4} {
   error "floorplan: expected 6 $macro_ram and 4 $macro_regfile, found [llength $rams] and [llength $regfiles]"
-}
-
-set ram_master [[lindex $rams 0] getMaster]
-set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
-set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
-set regfile_master [[lindex $regfiles 0] getMaster]
-set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
-set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-
-# The outline was fixed at RTL freeze, so the starting utilization is now a
-# result, which the floorplan check holds to its target.
-set row_width [expr {6 * $ram_width + 3 * $pin_channel + 4 * $ram_halo}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set m7_period [expr {$m7_period_tracks * $m7_pitch}]
-if {abs($die_width / $m7_period - round($die_width / $m7_period)) > 1e-6} {
-  error "floorplan: die width $die_width um is not a whole number of M7 band periods"
-}
-
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
-set core_y0 $core_margin
-set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
-if {$row_width > $core_x1 - $core_x0} {
-  error "floorplan: the macro row needs $row_width um, the core is [expr {$core_x1 - $core_x0}] um wide"
-}
-
-set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, target core %.0f um2 at %.0f%%" \
-  $cell_area $macro_area $core_target [expr {100 * $utilization}]]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
-  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-
-suppress_message PPL 70
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
-
-# -----------------------------------------------------------------------------
-# Macro row along the north edge
-# -----------------------------------------------------------------------------
-# Macro origins sit on a 2.16 um grid, which holds both the rows and the
-# M4 tracks, so the macros' M4 pins land on track in R0 and MY.
-set macro_grid 2.16
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
-proc by_name {insts} {
-  set named {}
-  foreach inst $insts {
-    dict set named [$inst getName] $inst
-  }
-  return [lmap name [lsort -dictionary [dict keys $named]] {dict get $named $name}]
-}
-
-set dictionary {}
-set window {}
-foreach inst [by_name $rams] {
-  if {[string match $dictionary_pattern [$inst getName]]} {
-    lappend dictionary $inst
-  } else {
-    lappend window $inst
-  }
-}
-if {[llength $dictionary] != 2} {
-  error "floorplan: $dictionary_pattern matches [llength $dictionary] macros, not 2"
-}
-
-# Each pair puts its pin edges face to face across the channel: the west
-# macro is mirrored (MY), the east one stays R0.
-set pair_width [expr {2 * $ram_width + $pin_channel}]
-set pair_gap [expr {($core_x1 - $core_x0 - 3 * $pair_width) / 2}]
-set ram_y [expr {$core_y0 + floor(($core_y1 - $ram_height - $core_y0) / $macro_grid) * $macro_grid}]
-set pair_x $core_x0
-set channels {}
-foreach {west east} [concat $dictionary $window] {
-  set west_x [snap $pair_x $site_width]
-  set east_x [snap [expr {$pair_x + $ram_width + $pin_channel}] $site_width]
-  place_macro -macro_name [$west getName] -location [list $west_x $ram_y] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list $east_x $ram_y] -orientation R0 -exact
-  lappend channels [list [expr {$west_x + $ram_width + $ram_halo}] $ram_y [expr {$east_x - $ram_halo}] [expr {$ram_y + $ram_height}]]
-  set pair_x [expr {$pair_x + $pair_width + $pair_gap}]
-}
-
-# -----------------------------------------------------------------------------
-# Literal banks in the south-west corner
-# -----------------------------------------------------------------------------
-# Both columns face east, toward the literal aligner; bank b sits in row
-# b / 2 so the byte lanes run south to north as the literal pins do.
-set bank 0
-foreach inst [by_name $regfiles] {
-  set column [expr {$bank % 2}]
-  set row [expr {$bank / 2}]
-  set x [snap [expr {$core_x0 + $column * ($regfile_width + $regfile_channel)}] $site_width]
-  set y [expr {$core_y0 + $row * ceil(($regfile_height + 2 * $regfile_halo) / $macro_grid) * $macro_grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-  incr bank
-}
-set bank_top [expr {$y + $regfile_height}]
-
-foreach inst [concat $rams $regfiles] {
-  $inst setPlacementStatus FIRM
 }
 
 # -----------------------------------------------------------------------------
@@ -141,17 +65,26 @@ foreach inst [concat $rams $regfiles] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $ram_halo -halo_width_y $ram_halo
 
-# Soft blockages keep the placer's logic out of the pin channels, which the
-# macros' wires need, and still let repair put hold buffers by the pins.
-foreach channel $channels {
-  create_blockage -region $channel -soft
+# Soft blockages keep the placer's logic out of the pin channels between
+# facing macros, which the macros' wires need.
+set ram_boxes {}
+foreach inst $rams {
+  set box [$inst getBBox]
+  lappend ram_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set ram_boxes [lsort -real -index 0 $ram_boxes]
+foreach west [lrange $ram_boxes 0 end-1] east [lrange $ram_boxes 1 end] {
+  set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+  if {abs($gap - $pin_channel) < 0.5} {
+    create_blockage -region [list [expr {[lindex $west 2] + $ram_halo}] [lindex $west 1] \
+      [expr {[lindex $east 0] - $ram_halo}] [lindex $west 3]] -soft
+  }
 }
 
 # -----------------------------------------------------------------------------
 # M7 reserve for the packet buses
 # -----------------------------------------------------------------------------
-# In each period the middle third of the tracks is blocked, from track
-# centre minus half a wire width to the last centre plus half a width.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set half_wire [expr {[$m7 getWidth] / 2}]
@@ -177,37 +110,33 @@ puts "floorplan: M7 reserve $reserved of [llength $m7_tracks] tracks"
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-set macro_bottom [expr {$ram_y - $ram_halo}]
-
-# west: literals beside the banks on M6, sequences above them on M4
-place_pin_row [ports_of lit_*] west M6 $core_y0 $bank_top
-place_pin_row [ports_of seq_*] west M4 [expr {$bank_top + $regfile_halo}] $macro_bottom
-
-# east: output stream on both layers
-set stream [ports_of m_axis_*]
-place_pin_row [alternate $stream 0] east M4 $core_y0 $macro_bottom
-place_pin_row [alternate $stream 1] east M6 $core_y0 $macro_bottom
-
-# south: dictionary load, clock and resets, registers and test, scan
-set scan_ports {}
-foreach in [ports_of scan_in*] out [ports_of scan_out*] {
-  lappend scan_ports $in $out
+# Every pin on the layer and at the place that it has in the 1.0 floorplan;
+# the shapes must come out exactly equal.
+foreach entry $reference_pins {
+  lassign $entry name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
-set span [expr {$die_width / 100.0}]
-place_pin_row [ports_of dict_*]                             south $south_layer [expr {3 * $span}]  [expr {45 * $span}]
-place_pin_row [ports_of clk rst_n]                          south $south_layer [expr {49 * $span}] [expr {51 * $span}]
-place_pin_row [ports_of apb_*]                              south $south_layer [expr {54 * $span}] [expr {70 * $span}]
-place_pin_row [ports_of tck trst_n tms tdi tdo scan_en test_mode] south $south_layer [expr {72 * $span}] [expr {76 * $span}]
-place_pin_row $scan_ports                                   south $south_layer [expr {78 * $span}] [expr {97 * $span}]
 
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[llength [$bterm getBPins]] == 0} {
-    lappend unplaced [$bterm getName]
+set moved {}
+foreach entry $reference_pins {
+  lassign $entry name layer x y box
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+    lappend moved $name
+    continue
+  }
+  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set placed_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {[[$shape getTechLayer] getName] ne $layer || $placed_box ne [lmap value $box {expr {round($value * $dbu)}}]} {
+    lappend moved $name
   }
 }
-if {[llength $unplaced] > 0} {
-  error "floorplan: ports without a pin: $unplaced"
+if {[llength $moved] > 0} {
+  error "floorplan: [llength $moved] pins differ from the reference, such as [lrange $moved 0 4]"
 }
+if {[llength [$block getBTerms]] != [llength $reference_pins]} {
+  error "floorplan: the netlist has [llength [$block getBTerms]] ports, the reference [llength $reference_pins]"
+}
+puts "floorplan: [llength $reference_pins] pins and $placed macros as in the reference"
 
 save_stage 1_floorplan

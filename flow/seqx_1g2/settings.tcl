@@ -18,34 +18,32 @@ set setup_corner            ss
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set utilization             0.46
-set aspect_ratio            1.6
-
-# Outline fixed at RTL freeze, from the synthesis of commit 4aa7815: 6,239 um2
-# of cells and 17,882 um2 of macros at 46% give a core of 52,435 um2, and 31
-# M7 band periods of 9.6 um give the width
+# Outline, core, pins and macro places come from the 1.0 floorplan, which
+# the grade replaces in the chip.
 set die_width               297.600
 set die_height              183.060
-set core_margin             2.16
 set site_width              0.054
 set row_height              0.270
 set macro_ram               fakeram7_256x256
 set macro_regfile           fakeregfile_128x64
-set dictionary_pattern      *dict*
 set pin_channel             20.0
 set ram_halo                2.0
-set regfile_channel         8.0
 set regfile_halo            1.0
+set regfile_channel         8.0
+set dictionary_pattern      *dict*
+# Macros placed otherwise than in 1.0: name {x y orientation}
+set macro_moves             {}
+
+# The 1.0 floorplan's starting utilization and aspect, which the floorplan
+# check holds
+set utilization             0.46
+set aspect_ratio            1.6
+set core_margin             2.16
 
 # M7 share kept free for the packet buses crossing north to south
 set m7_period_tracks        150
 set m7_reserved_tracks      50
 set m7_pitch                0.064
-
-# -----------------------------------------------------------------------------
-# Pins
-# -----------------------------------------------------------------------------
-set south_layer             M5
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -68,10 +66,10 @@ set m6_macro_pitch          10.8
 set m6_regfile_pitch        2.7
 set m5_strap_width          0.216
 set m5_strap_spacing        0.072
-# Each M5 pair over the cells is fed from the rails by V2 to V4 stacks at every
-# row, whose M3 and M4 pads block horizontal tracks in the strap's column, so
-# the pairs stand 10.8 um apart and the stacks keep minimum-width pads on track.
-set m5_strap_pitch          10.8
+# Each M5 pair over the cells is fed from the rails by V2 to V4 stacks at
+# every row. At 1.2 GHz the rails' share of the drop needs twice the 1.0
+# block's stacks, so the pairs stand 5.4 um apart, not 10.8.
+set m5_strap_pitch          5.4
 set m5_macro_width          0.216
 set m5_regfile_pitch        2.7
 set tap_distance            25
@@ -112,8 +110,10 @@ set setup_margin            10
 set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_layer         M4
-# M2 and M3 keep room for pin access; the upper layers carry long wires only.
-set pin_layer_adjustment    0.25
+# M2 and M3 keep room for pin access, a little less than in 1.0, whose
+# share left single overflows at the macro row; the upper layers carry long
+# wires only and keep the 1.0 reserve.
+set pin_layer_adjustment    0.20
 set upper_layer_adjustment  0.10
 set filler_cells            {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set hold_margin             10

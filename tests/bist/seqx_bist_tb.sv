@@ -17,7 +17,15 @@ module seqx_bist_tb;
   logic apb_presetn = 1'bx;
   logic trst_n      = 1'bx;
 
-  always #0.5 clk = ~clk;
+  // The core clock's period in ns, +period_ns=N, 1.0 by default
+  realtime clk_half_ns = 0.5;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) clk_half_ns = period_ns / 2.0;
+    $display("BIST clk period %.3f ns", 2.0 * clk_half_ns);
+  end
+
+  always #(clk_half_ns) clk = ~clk;
   always #5   apb_pclk = ~apb_pclk;
   always #10  tck = ~tck;
 
