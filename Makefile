@@ -263,7 +263,7 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --settings $(FLOW_DIR)/settings.tcl
 
 # Every step runs even after one fails, so that a landing sees all its faults.
-CI_STEPS         := model source-table function eco-function grade-function place equiv early floorplan-check
+CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check
 
 .PHONY: ci
 ci:
@@ -562,6 +562,19 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-source
 .PHONY: grade
 grade: grade-gds
 
+# No input port may reach a clock gate's enable: the gate's clock pin sees
+# the clock well ahead of the registers, which the port budgets count from.
+PORT_GATE_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: port-gates
+port-gates:
+	@[ -f $(PORT_GATE_NETLIST) ] || { echo "no netlist $(PORT_GATE_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/port_gate_paths.py $(PORT_GATE_NETLIST) --lib $(LIB_SS)
+
+.PHONY: grade-port-gates
+grade-port-gates: grade-synth
+	$(MAKE) --no-print-directory port-gates $(GRADE_VARS)
+
 .PHONY: grade-function
 grade-function: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE)-function
@@ -573,12 +586,12 @@ grade-bumps-check: grade-pdn
 
 # Project checks of the grade's final layout; reset and BIST run on the
 # final netlist, BIST at the grade's clock
-GRADE_OWN_CHECKS := slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
+GRADE_OWN_CHECKS := port-gates slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
 
 .PHONY: grade-own-checks
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_VARS) OWN_CHECKS="$(GRADE_OWN_CHECKS)" \
-	    RESET_NETLIST=$(GRADE_DIR)/layout/6_final.v
+	    RESET_NETLIST=$(GRADE_DIR)/layout/6_final.v PORT_GATE_NETLIST=$(GRADE_DIR)/layout/6_final.v
 
 .PHONY: grade-signoff
 grade-signoff: grade grade-bumps-check power-views

@@ -91,9 +91,10 @@ set scan_en_buffer          BUFx4_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 set place_density           0.62
 # Below the macro row the window banks' buses turn from the pin channels into
-# the logic, so the global placer holds that band to a lower density.
+# the logic, so the global placer holds that band to a lower density. At 40%,
+# as in 1.0, the grade overflowed by single tracks under window bank 1.
 set place_band_depth        25.0
-set place_band_density      40
+set place_band_density      30
 set place_seed              1
 set port_buffer             BUFx2_ASAP7_75t_L
 set reset_ports             {rst_n apb_presetn trst_n}
