@@ -15,6 +15,16 @@ def   = "build/seqx_1g2/layout/6_final.def"
 gds   = "build/seqx_1g2/layout/6_final.gds"
 
 # =============================================================================
+# Extra bench
+# =============================================================================
+
+# Steady copies never stall on another bank's full queue, and full queues keep their data
+[[extra_bench]]
+top      = "seqx_tb_banks"
+files    = ["build/seqx_1g2/source/tb/seqx_tb_banks.sv"]
+plusargs = ["+test=rate", "+test=conflicts +seed=1", "+test=pressure +seed=1"]
+
+# =============================================================================
 # Frozen layout
 # =============================================================================
 
