@@ -1179,3 +1179,164 @@ then moves one flop of the longest core chain into the shortest, at the
 link nearest to it, so that no core chain is longer than the core scan flops
 over the 15 chains.
 
+
+-----------------------------
+12. Speed grade ``seqx_1g2``
+-----------------------------
+
+The speed grade ``seqx_1g2`` runs the core clock at 1.2 GHz (833 ps). It is a
+new layout of the function of release 1.1, which is the RTL of release 1.0
+with the changes of ECO 1, and it takes the place of the 1.0 GHz block in the
+chip: ports, pins and their order, the outline and the bump array are those
+of the 1.0 block. Throughput, latency in cycles, registers, modes and port
+budgets are unchanged, and the locked testbench runs unchanged on the grade
+with its clock at 833 ps. The grade's RTL changes are patches applied after
+those of ECO 1 to a copy of the RTL, so the 1.0 sources and scripts still
+build release 1.0 and ECO 1.
+
+12.1 Changes against the 1.0 GHz block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below lists what differs.
+
+==========================  ============================  ================================
+Item                        1.0 GHz block                 Grade
+==========================  ============================  ================================
+Core clock in func, bist    1.0 ns                        0.833 ns
+Core clock in shift         10 ns                         10 ns
+Macro power estimates       5.5 and 1.2 mW                6.6 and 1.44 mW (access energy
+                                                          at 1.2 times the rate)
+RTL                         release 1.1                   release 1.1 and the patches of
+                                                          section 12.3
+Constraints                 ``constraints/``              ``constraints/seqx_1g2/``
+Outline, pins, macros       section 7                     taken from the 1.0 floorplan
+M5 pairs over the cells     10.8 um apart                 5.4 um apart (section 12.5)
+Placement band under the    40%                           30%
+macro row
+Route reserve               M2 and M3 25%, M4 to M7 10%   M2 and M3 20%, M4 to M7 10%
+==========================  ============================  ================================
+
+12.2 Budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Corners, derates and uncertainty are those of section 9.1. A read of a
+256x256 macro now leaves 833 - 30 - 240 - 25 = 538 ps for the bank select,
+the queue-hit select and the wire to the read register in P5, against
+705 ps at 1.0 GHz, and P4 keeps 833 - 30 - 70 - 55 = 678 ps to the macro's
+address and control pins. The port budgets are those of the 1.0 block,
+because the neighbouring blocks' delays do not shrink with this clock, so
+the internal shares shrink by 167 ps, as the table shows.
+
+=====================================  ======  ===========================
+Ports                                  Budget  Internal share at 833 ps
+=====================================  ======  ===========================
+``seq_*``, ``lit_*`` inputs            400 ps  378 ps to the register
+``seq_ready``, ``lit_ready``           400 ps  333 ps from the flop
+``dict_*`` inputs, ``m_axis_tready``   500 ps  278 ps to the register
+``dict_ready``, ``m_axis_*`` outputs   500 ps  233 ps from the flop
+Any input to a clock gate enable       none    no input port reaches one
+``apb_*``                              4 ns    5.9 ns of the 10 ns period
+``tms``, ``tdi``                       5 ns    14.9 ns of the 20 ns period
+``tdo``                                5 ns    4.9 ns from the falling edge
+=====================================  ======  ===========================
+
+A clock gate's clock pin sees the clock about 170 ps before the port
+registers, and its enable setup is about 50 ps, so a port path to a gate
+enable would keep 833 - 500 - 170 - 30 - 50 = 83 ps, which no logic after
+the port fits. In the grade every gate enable therefore comes from flops, and
+``make port-gates`` fails if any input port reaches the enable of a clock
+gate in the netlist.
+
+12.3 RTL changes
+~~~~~~~~~~~~~~~~
+
+Each change below keeps the outputs of every cycle for every input
+sequence. The patches live in ``grade/seqx_1g2/`` and apply in name order.
+
+==========================  =====================================  ======================================
+Patch                       Change                                 Reason
+==========================  =====================================  ======================================
+``g1_port_enables``         Every P7 beat is written into the      ``m_axis_tready`` reached the enables
+                            output buffer entry at the write       of the eight entry gates and the
+                            pointer, whatever ``m_axis_tready``    stream register's gate, and
+                            does; the entry gate opens on          ``dict_valid`` and ``lit_valid`` those
+                            ``p7_valid`` and the pointer, both     of the stage gates (finding G1).
+                            registered. A bypassed beat lands      With the stream register's data and
+                            beyond the count and is never read.    the counters selected last by
+                            The stream register's gate opens on    ``m_axis_tready``, the port's paths
+                            ``waiting`` (a beat buffered or in     keep three gate levels.
+                            P7), and ``m_axis_tready`` selects
+                            the new or the held beat at its data
+                            input. The pointers, count, credits
+                            and frames in flight each have both
+                            next values from registered state,
+                            and the stream's state picks one
+                            last. The dictionary and literal
+                            stage gates open on the registered
+                            ``dict_ready`` and ``lit_ready``
+                            terms, and ``stage_valid`` alone
+                            still decides every write.
+``g3_copy_select``          Both far lines are registered whole    The far-line select after the macro
+                            behind their own gates, and each lane  was wire-bound: 47 to 61 ps short at
+                            picks its far line in P6 among its     placement, and a decoded lane mask
+                            other sources (6-bit lane select).     made it worse.
+``g3_pass_loop``            Each segment slot keeps four length    The P3 loop is closed by logic
+                            flags; the match part of a pass is     (finding G3). The issue decision is
+                            sized for the cut and uncut literal    an AND of flops and a one-hot select,
+                            cases side by side; line completion    and the completion no longer waits
+                            comes from parallel compares; the      for the pass length's adder chain.
+                            bank of the next pass is a one-hot     The P1 sums take a four-operand add
+                            register, ``bank_select``, rotated     out of P2.
+                            when a pass completes a line; P1
+                            registers the literal plus
+                            dictionary and literal plus match
+                            lengths.
+``g4_intake_gates``         The intake's skid gates open on the    ``seq_valid`` reached both gate
+                            registered ``seq_ready``; a register   enables.
+                            loaded without a beat is never
+                            marked valid.
+==========================  =====================================  ======================================
+
+The bank's full flag is not registered a cycle ahead. A pass reserves a bank
+only when it completes a line, and the next pass then moves to the next
+bank, so no pass reserves the bank that the next pass reads, and
+``bank_full`` is already three gate levels from flops. Immediate assertions
+in the grade's RTL compare each new register with the logic it replaces
+(``bank_select`` with the write position's bank, each slot's flags with its
+lengths, the sized pass with the original formulas, ``p1_lit_match`` with its
+sum), and every testbench run passes with them.
+
+The changes add 324 flops to the synthesis at 833 ps (10,268 against 9,944),
+most of them the second 256-bit far line.
+The literal and dictionary stage registers now clock whenever the port is
+ready, even without a beat, which costs a little clock power between beats.
+
+12.4 Constraints
+~~~~~~~~~~~~~~~~
+
+The grade's constraint files are the 1.0 files with the core period at 833
+ps and every figure that is written in core periods restated: the bound of
+``rst_n`` and the bounds of the configuration and snapshot handshakes and of
+the BIST levels, which are one core period, in every mode. The crossing
+argument of section 9.4 is unchanged: each synchronizer gives the data two
+core periods to settle, and the bound is one. ``scan_en`` is held by case
+analysis in every sign-off mode, and only the layout's own file leaves it
+free, so that placement and repair see the shift paths and fix their hold.
+Its setup paths were bounded there by the 833 ps core period and by the
+handshake bound into the ``apb_pclk`` scan flops (finding G4), so repair
+would build a tree for a net of about 9,900 sinks; the grade's layout file
+gives them the 10 ns shift period, the only mode in which ``scan_en``
+toggles. There is no multicycle path.
+
+12.5 Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's floorplan reads the outline, the core, every pin and every
+macro's place from the 1.0 floorplan and places them the same way, and fails
+if a pin's shape differs. The paths did not call for another macro place, so
+the macros stand as in section 7.2. The grid keeps the bump array and the
+M9 to M6 straps, so the committed feed points are unchanged. At 1.2 GHz the
+1.0 grid's rails and V1 to V4 stacks would take about 5.5 mV at peak,
+against their 5.0 mV share (section 8.3, finding G5). The grade halves the
+M5 pitch over the cells to 5.4 um, which halves each rail's run to a stack
+and doubles the stacks.

@@ -115,6 +115,9 @@ def main():
         cell = cell.lstrip("\\")
         name = name.lstrip("\\")
         if cell not in library:
+            # Fill, decap and tap cells have no Liberty view and no connection.
+            if not body.strip():
+                continue
             raise SystemExit(f"{args.netlist}: cell {cell} of {name} is in no Liberty file")
         inputs, outputs, sequential = library[cell]
         pins = {pin: net_names(expression) for pin, expression in CONNECTION.findall(body)}
