@@ -330,7 +330,8 @@ route-reserve:
 IR_MAP_RUN       ?= $(SIGNOFF_OUT)/$(DESIGN)
 IR_RUN_NAME      ?=
 IR_LEVELS_DIR    := $(BUILD_DIR)/ir_levels
-IR_TABLES_DIR    := doc/ir_report
+IR_TABLES_DIR    ?= doc/ir_report
+IR_IMAGE_PREFIX  ?=
 # Each feed point is a square as wide as the M9 strap under it.
 IR_SOURCE_UM     := 1.6
 
@@ -365,7 +366,7 @@ ir-maps:
 	$(PYTHON) scripts/ir_maps.py $(IR_MAP_RUN) --def $(IR_MAP_RUN)/layout/final.def --bumps $(BUMP_LIST) \
 	    --limits $(LIMITS_FILE) --levels $(IR_LEVELS_DIR) --supply $(IR_SUPPLY_V) \
 	    --scale $(IR_LOAD_SCALE) --limit $(IR_LIMIT_PCT) --run-name "$(IR_RUN_NAME)" \
-	    --images doc/images --tables $(IR_TABLES_DIR)
+	    --images doc/images --image-prefix "$(IR_IMAGE_PREFIX)" --tables $(IR_TABLES_DIR)
 
 # =============================================================================
 # Hand-off
@@ -535,8 +536,9 @@ GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) SIGNOFF_CONFIG='$(GRADE_CONFIG)' LIMI
                     BENCH_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_SOURCE)/tb \
                     BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
                     MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
-                    CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/1_floorplan.def \
-                    IR_RUN=$(SIGNOFF_OUT)/$(GRADE) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE)
+                    IMAGE_PREFIX=$(GRADE)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/1_floorplan.def \
+                    IR_RUN=$(SIGNOFF_OUT)/$(GRADE) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE) \
+                    IR_TABLES_DIR=doc/ir_report/$(GRADE) IR_IMAGE_PREFIX=$(GRADE)_
 
 .PHONY: grade-source
 grade-source:
@@ -602,6 +604,12 @@ grade-signoff: grade grade-bumps-check power-views
 .PHONY: grade-handoff
 grade-handoff: grade
 	$(MAKE) --no-print-directory handoff $(GRADE_VARS)
+
+# The grade's drop tables and maps for doc/ir_report.rst, from its whole
+# sign-off run: make grade-ir-maps IR_RUN_NAME='run NNN'
+.PHONY: grade-ir-maps
+grade-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(GRADE_VARS)
 
 .PHONY: grade-route-reserve
 grade-route-reserve:

@@ -14,6 +14,8 @@ export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC
 FLOW_DIR         ?= flow/seqx
 FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(wildcard flow/lib/*.tcl)
 IMAGE_DIR        := doc/images
+IMAGE_PREFIX     ?=
+GRID_IMAGE_HIDE  ?= M1,M2,M3,M4,M5,M6
 VIEW_CORNERS     := ss ff
 KLAYOUT          ?= klayout
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
@@ -105,10 +107,10 @@ $(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl
 # The grid picture shows the south-west bump cell, VDD bump at (25, 25) um.
 images: $(LAYOUT_DIR)/4_place.odb
 	mkdir -p $(IMAGE_DIR)
-	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/4_place.def $(IMAGE_DIR)/placement.png \
+	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/4_place.def $(IMAGE_DIR)/$(IMAGE_PREFIX)placement.png \
 	    --heat-map "Placement Density" --width 640
-	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/2_pdn.def $(IMAGE_DIR)/power_grid.png \
-	    --supply --no-nets --hide M1,M2,M3,M4,M5,M6 --area 0,0,50,50 --width 400
+	$(PYTHON) scripts/layout_image.py $(LAYOUT_DIR)/2_pdn.def $(IMAGE_DIR)/$(IMAGE_PREFIX)power_grid.png \
+	    --supply --no-nets --hide $(GRID_IMAGE_HIDE) --area 0,0,50,50 --width 400
 
 # =============================================================================
 # Hand-off views

@@ -291,6 +291,7 @@ def main():
     parser.add_argument("--run-name", required=True, help="the run named in the tables")
     parser.add_argument("--images", type=Path, required=True)
     parser.add_argument("--image-link", default="images", help="the images' folder as the document names it")
+    parser.add_argument("--image-prefix", default="", help="put before each map's file name")
     parser.add_argument("--width", type=int, default=300, help="pixels")
     parser.add_argument("--tables", type=Path, required=True)
     arguments = parser.parse_args()
@@ -485,7 +486,7 @@ def main():
             for _, x, y in sources[rail]:
                 column, row = bump_of((x, y), arguments.pitch, arguments.first)
                 centres[rail].add((arguments.first + column * arguments.pitch, arguments.first + row * arguments.pitch))
-        image = arguments.images / f"ir_{net.lower()}.png"
+        image = arguments.images / f"{arguments.image_prefix}ir_{net.lower()}.png"
         bin_um = drop_map(points, width, height, scale_mv, centres[net], centres[other], arguments.width, image)
         print(f"{image}: {len(points)} pins in squares of {bin_um:.2f} um")
         worst = max(point[2] for point in points)

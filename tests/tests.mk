@@ -138,8 +138,10 @@ bist-gate: $(CELL_MODELS) $(BIST_MODELS) bist-rtl
 # =============================================================================
 
 CLOCK_DIR           := $(CHECKS_DIR)/clock
-CLOCK_REPORT_DEF    ?= $(LAYOUT_DIR)/6_final.def
-CLOCK_REPORT_SPEF   ?= $(LAYOUT_DIR)/6_final.spef
+# Set, not defaulted, since the variables are exported: a recursive call for
+# another build would otherwise inherit the caller's layout.
+CLOCK_REPORT_DEF    := $(LAYOUT_DIR)/6_final.def
+CLOCK_REPORT_SPEF   := $(LAYOUT_DIR)/6_final.spef
 CLOCK_REPORT_SDC    ?= constraints/func.sdc
 CLOCK_REPORT_CLOCKS := clk apb_pclk tck
 CLOCK_REPORT_MACROS := $(MACROS)
