@@ -294,8 +294,48 @@ The sample holds one or two ports of every interface and of both scan clocks.
 Run 021 records the check and the inputs that it was seen to fail on, and
 runs 015 and 026 its pass on the release builds of 1.0 and ECO 1.
 
+-----------------------------
+11. Speed grade ``seqx_1g2``
+-----------------------------
+
+The grade ``seqx_1g2`` runs ``clk`` at 1.2 GHz (833 ps) and drops into the
+1.0 GHz block's place: the same die, ports, pins, pin order, M7 bands, bump
+phase and supply pair, checked against the 1.0 final layout by the sign-off
+command's frozen check. It is a new synthesis and layout (SEQX Sequence
+Execution Engine, section 12), so its netlist, clock tree, parasitics and
+timing models are its own, and only its own views may be used with it.
+``make grade-handoff`` builds them in ``build/seqx_1g2/handoff/`` and checks
+them as section 10 describes, with the grade's mode constraints in
+``constraints/seqx_1g2/``.
+
+The table below gives what differs for the chip. The figures are from the
+grade's sign-off run, run 029, and release 1.0's from runs 013 and 026.
+
+==============================  ======================  ======================
+Item                            1.0 GHz block           Grade
+==============================  ======================  ======================
+``clk`` in func and bist        1.0 ns                  833 ps
+``clk`` in shift, other clocks  unchanged               unchanged
+Port budgets                    section 9 of the        the same, counted from
+                                specification           the grade's own tree
+Insertion delay at the          245 to 286 ps           263 to 300 ps
+registers, SS
+Skew at the registers, SS       41.4 ps                 37.2 ps
+Peak power, sustained workload  60.68 mW                75.42 mW
+Macro estimates                 5.5 and 1.2 mW          6.6 and 1.44 mW
+Scan chains                     15 on ``clk``, 1 on     the same ports, new
+                                ``apb_pclk``            order and lengths
+==============================  ======================  ======================
+
+The chip's clock tree must balance the grade's insertion delay, which its
+Liberty models hold, not the 1.0 block's. The bumps carry about a quarter
+more current at peak than the 1.0 block's, and the grade's drop figures are
+in SEQX Static Drop Report, section 6. The grade's scan chains are stitched
+anew by location, so a test program must take the chain order and lengths
+from the grade's own netlist.
+
 ----------------
-11. Known limits
+12. Known limits
 ----------------
 
 The hand-off rests on the points below.

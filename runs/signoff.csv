@@ -37,3 +37,22 @@ seqx-eco1,setup_slack_ns,0.057034
 seqx-eco1,synth_cells,39952
 seqx-eco1,timed_endpoints,66341
 seqx-eco1,wire_length_um,779102
+seqx_1g2,bench_copy_bytes_per_cycle,32
+seqx_1g2,bench_latency_cycles,8
+seqx_1g2,bench_literal_bytes_per_cycle,32
+seqx_1g2,bench_sustained_end_ns,10585.7
+seqx_1g2,bench_sustained_start_ns,8075.9
+seqx_1g2,cell_area_um2,8073.68
+seqx_1g2,core_area_um2,52419.8
+seqx_1g2,die_area_um2,54478.7
+seqx_1g2,die_aspect_ratio,1.6257
+seqx_1g2,excepted_endpoints,3122
+seqx_1g2,exceptions,47
+seqx_1g2,hold_slack_ns,0.009071
+seqx_1g2,max_delays_ns,30.833
+seqx_1g2,period_ns,0.833
+seqx_1g2,power_mw,75.4204
+seqx_1g2,setup_slack_ns,0.047701
+seqx_1g2,synth_cells,44494
+seqx_1g2,timed_endpoints,68290
+seqx_1g2,wire_length_um,855055
