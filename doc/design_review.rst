@@ -286,8 +286,8 @@ G1    ``m_axis_tready`` reaches the       serious    Every gate enable comes fro
       enables of the stream register's               (specification 12.3, patches        the synthesized and     reaches a gate enable;
       gate and the eight entry gates. A              ``g1_port_enables`` and             final netlists; the     -96.4 ps at the entry
       gate's clock pin sees the clock                ``g4_intake_gates``), and the       grade's port-to-gate    gates after the tree
-      about 170 ps early, so 833 - 500 -             budget table has a row for port     paths in the path plan  before (run 028)
-      170 - 30 - 50 = 83 ps remain for a             paths to gate enables, which no     and the sign-off        
+      about 170 ps early, so 833 - 500 -             budget table has a row for port     paths in the path plan  before (runs 027, 029)
+      170 - 30 - 50 = 83 ps remain for a             paths to gate enables, which no     and the sign-off
       path that took about 170 ps at 1.0             longer exist. ``dict_valid``,       timing (runs 027 to
       GHz. ``dict_valid`` into the                   ``lit_valid`` and ``seq_valid``     029)
       dictionary's stage gate is alike.              reached gates too, and were found
@@ -301,19 +301,19 @@ G2    The lock did not hold the drop-in   serious    The locked limits hold the 
                                                      feed points.
 G3    The plan protected the P1 and P5    serious    The three loops are named, and P3   throughput and latency  fixed, the bench passes
       loops, but the worst paths are in              is closed by logic: length flags,   of the locked bench at  at 833 ps with 32 bytes
-      the P3 pass loop (``active_select``            parallel completion and a one-hot   833 ps; P3 loop slack   a cycle and latency 10;
-      and ``reserved`` through                       bank register (specification        in the path plan (runs  P3 loop closed at
-      ``bank_full`` to ``issue_pass``).              12.3, ``g3_pass_loop``).            027, 028)               placement (run 028)
-      Splitting it would halve the
-      literal rate.
+      the P3 pass loop                               parallel completion and a one-hot   833 ps; P3 loop slack   a cycle and latency 10;
+      (``active_select`` and                         bank register (specification        in the path plan and    P3 loop +38.9 ps with
+      ``reserved`` through ``bank_full``             12.3, ``g3_pass_loop``).            sign-off (runs 027 to   19 levels, 28 in 1.0
+      to ``issue_pass``). Splitting it                                                   029)                    (run 029)
+      would halve the literal rate.
 G4    Restating every crossing bound      moderate   Only the true handshake, BIST and   the grade's flow SDC;   fixed, 288 flow-only
       puts ``scan_en`` into the                      reset bounds are restated; the      the repair stage adds   endpoints gone at
       ``apb_pclk`` scan flops under 833              layout SDC gives ``scan_en`` the    no tree on ``scan_en``  placement (run 027)
       ps, about 140 ps short, and repair             10 ns shift period (specification   (run 027)
       would buffer a net of about 9,500              12.4).
       sinks.
-G5    The rail level of the drop budget   moderate   M5 pairs at 5.4 um over the cells   the grade's drop report fixed, see run 029
-      takes about 5.5 mV at 1.2 GHz on               (specification 12.5).               by level (run 029)
-      the 1.0 grid, against its 5.0 mV
+G5    The rail level of the drop budget   moderate   M5 pairs at 5.4 um over the cells   the grade's drop        fixed, rails 1.93 and
+      takes about 5.5 mV at 1.2 GHz on               (specification 12.5).               report by level (run    1.35 mV at peak, VDD
+      the 1.0 grid, against its 5.0 mV                                                   029)                    and VSS (run 029)
       share.
 ====  ==================================  =========  ==================================  ======================  ========================

@@ -163,8 +163,34 @@ comes from a simulation without cell delays. The following were not analysed:
 * power at the slow corner, whose leakage is higher than the typical figure
   of section 2.1.
 
+-------------------------------
+6. Speed grade ``seqx_1g2``
+-------------------------------
+
+The 1.2 GHz grade keeps the bump array, the feed points and the grid from M6
+up, and halves the pitch of the M5 pairs over the cells to 5.4 um, which
+doubles the V1 to V4 stacks from the rails (SEQX Sequence Execution Engine,
+section 12.5). Its macros stand at 6.6 mW and 1.44 mW, the 1 GHz estimates
+scaled by the clock, and its logic runs at 833 ps. The tables below come from
+the grade's sign-off run, run 029, in the same way as those of sections 2 to
+4, and the limit and the level shares are the same.
+
+.. include:: ir_report/seqx_1g2/power.inc
+
+.. include:: ir_report/seqx_1g2/drop.inc
+
+.. include:: ir_report/seqx_1g2/levels.inc
+
+On the 1.0 grid the rails would have taken about 5.5 mV at the grade's power,
+over their 5.0 mV share. With the denser M5 pairs they take under 2 mV, and
+the whole drop at peak is lower than release 1.0's at 60.7 mW, although the
+power is a quarter higher. The top straps carry the larger current, and their
+share of the VSS drop rose from 4.32 to 5.66 mV.
+
+.. include:: ir_report/seqx_1g2/maps.inc
+
 -------------
-6. Generation
+7. Generation
 -------------
 
 ``make ir-drop`` runs the sign-off power and drop checks alone into
@@ -172,7 +198,9 @@ comes from a simulation without cell delays. The following were not analysed:
 ``build/signoff/seqx``. ``make ir-maps IR_RUN_NAME=NAME`` then runs the level
 analysis and writes the tables in ``doc/ir_report/`` and the pictures
 ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png`` from the whole
-sign-off run, or from the run that ``IR_MAP_RUN`` names. The script fails when
+sign-off run, or from the run that ``IR_MAP_RUN`` names. ``make
+grade-ir-maps`` does the same for the grade, into ``doc/ir_report/seqx_1g2/``
+and pictures whose names start with ``seqx_1g2_``. The script fails when
 a check of the run did not pass, when the voltage files do not hold the run's
 worst node, or when the bump currents do not add up to the run's power within
 5%. ``make ir-report`` checks the drop at 1.25 times against the limit.

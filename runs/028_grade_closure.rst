@@ -59,14 +59,14 @@ Cause: the port paths of ``m_axis_tready`` and the P3 and copy paths of run
 027. Fix: the grade's patches (specification 12.3), each checked with the
 locked testbench at 833 ps and the sign-off command's function checks.
 
-===========================================  ==========  ==========  ==========  ===============
-Layout                                       Placement   Tree        Final       Global route
-===========================================  ==========  ==========  ==========  ===============
-Release 1.1 copy                             -87.0 ps    -94.2 ps    -63.0 ps    no overflow
-With ``g3_pass_loop`` and ``g3_copy_select`` -137.1 ps   -112.5 ps   -65.2 ps    no overflow
-With ``g1_port_enables`` and                 -13.1 ps    +17.6 ps    not routed  3 tracks over
+==============================================  ==========  ==========  ==========  ===============
+Layout                                          Placement   Tree        Final       Global route
+==============================================  ==========  ==========  ==========  ===============
+Release 1.1 copy                                -87.0 ps    -94.2 ps    -63.0 ps    no overflow
+With ``g3_pass_loop`` and ``g3_copy_select``    -137.1 ps   -112.5 ps   -65.2 ps    no overflow
+With ``g1_port_enables`` and                    -13.1 ps    +17.6 ps    not routed  3 tracks over
 ``g4_intake_gates`` as well
-===========================================  ==========  ==========  ==========  ===============
+==============================================  ==========  ==========  ==========  ===============
 
 With the P3 and copy patches alone, every remaining failure lay on
 ``m_axis_tready``'s paths, whose placement moved them from -85 to -137 ps;
