@@ -317,3 +317,26 @@ G5    The rail level of the drop budget   moderate   M5 pairs at 5.4 um over the
       the 1.0 grid, against its 5.0 mV                                                   029)                    and VSS (run 029)
       share.
 ====  ==================================  =========  ==================================  ======================  ========================
+
+The grade's mutant draws of seeds 0 to 2 (run 031) left three survivors
+that the grade's patches brought in. The bank bench of the grade catches
+the first. The other two change no value at the ports, for the reasons
+below, and stay in the RTL.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+V10   A bit of ``bank_select`` held or    minor      The locked testbench never has a    mutant draw of seed 0   closed, the bank bench's
+      inverted lets a pass wait on the               pass wait on a full bank, so the    (run 031); the grade's  rate run fails on both
+      wrong bank's full flag, which the              grade adds a bench whose steady     bank bench              (run 031); a release
+      locked testbench does not see.                 copies must each take one line a                            counts the locked bench
+                                                     cycle while other banks are full.                           alone
+V11   ``p5_valid`` held at 1 in the       none       ``p5_pass`` implies ``p5_valid``    mutant draw of seed 0   no change, the proof did
+      enable of a far line's clock gate              in every reachable state, so the    (run 031)               not finish
+      changes nothing.                               enable is the same.
+V12   ``prefill_hold`` held at 0 in the   none       The grant flushes the literal       mutant draw of seed 1   no change
+      idle fetch term lets literal lines             buffer and clears the held lines,   (run 031)
+      be fetched while a BIST stop is                so at most the grant comes a cycle
+      pending.                                       or two later, which the 20 ns test
+                                                     clock does not resolve.
+====  ==================================  =========  ==================================  ======================  ========================
