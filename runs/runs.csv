@@ -22,6 +22,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 026,03fd345,release 1.1 (make release; SIGNOFF PASS with --release for seqx and seqx-eco1),+57.0,0,+8.2,0,0,25622,51836,release 1.1: both configurations pass the release bars and the record; own checks and hand-off views of both pass; layouts equal to runs 015 and 024 (run 026)
 027,46d7e3d,path plan of the grade at placement (833 ps),-84.4,,,,,,39739,release 1.1 copy at 833 ps: 22 failing endpoints in five groups (m_axis_tready to counters and gate enables; far-line select; intake to slots; P3 loop) after scan_en took the shift period (288 before); with the grade patches -14.9 ps at placement (run 027)
 028,2f0da51,closure of the grade (placement to final),+38.9,0,+9.2,0,0,26136,53906,G4 scan_en exception; M5 pairs at 5.4 um and M2-M3 share 0.20 (overflow 1 track before); RTL patches g1 g3 g4; placement band 30% under the macro row (3 tracks over at 40%); route reserve overflows from 12% as in 1.0 (run 028)
-029,6d26fc9,sign-off of the grade seqx_1g2 (whole; SIGNOFF PASS; --record),+47.7,0,+9.1,0,0,8073.7,53906,29 checks pass at 833 ps; frozen outline ports pins pin order; power 75.42 mW; drop 1.11% at peak (1.39% at 1.25x); rails 1.93/1.35 mV; SLVT 5.38%; clock report fixed to read the calling build's layout (run 029)
+029,6d26fc9,sign-off of the grade seqx_1g2 (whole; SIGNOFF PASS; --record),+47.7,0,+9.1,0,0,25955,53906,29 checks pass at 833 ps; frozen outline ports pins pin order; power 75.42 mW; drop 1.11% at peak (1.39% at 1.25x); rails 1.93/1.35 mV; SLVT 5.38%; clock report fixed to read the calling build's layout (run 029)
 030,6d26fc9,DRC of the grade on draws 1 to 4 (layout of run 029),,,,,0,,,four draws of 114 windows each pass with no judged marker; V5.M6.AUX.2 and M5.S.5 up with the denser M5 pairs (run 030)
 031,8e726de,mutant draws of seeds 0 to 2 on the grade copy,,,,,,,,seeds 0 1 2: 30 28 29 of 30 and 18 20 20 of 20 with both benches; 28 28 29 and 18 20 20 with the locked bench alone; new survivors V10 (caught by the bank bench) V11 V12 (run 031)
