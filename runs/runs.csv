@@ -25,3 +25,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 029,6d26fc9,sign-off of the grade seqx_1g2 (whole; SIGNOFF PASS; --record),+47.7,0,+9.1,0,0,25955,53906,29 checks pass at 833 ps; frozen outline ports pins pin order; power 75.42 mW; drop 1.11% at peak (1.39% at 1.25x); rails 1.93/1.35 mV; SLVT 5.38%; clock report fixed to read the calling build's layout (run 029)
 030,6d26fc9,DRC of the grade on draws 1 to 4 (layout of run 029),,,,,0,,,four draws of 114 windows each pass with no judged marker; V5.M6.AUX.2 and M5.S.5 up with the denser M5 pairs (run 030)
 031,8e726de,mutant draws of seeds 0 to 2 on the grade copy,,,,,,,,seeds 0 1 2: 30 28 29 of 30 and 18 20 20 of 20 with both benches; 28 28 29 and 18 20 20 with the locked bench alone; new survivors V10 (caught by the bank bench) V11 V12 (run 031)
+032,52af0f0,release 1.2 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 and seqx_1g2),+47.7,0,+9.1,0,0,25955,53906,release 1.2: all three configurations pass the release bars and the record; own checks and hand-off views of all three pass; layouts equal to runs 015 024 and 029 (run 032)
