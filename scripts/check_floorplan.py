@@ -224,6 +224,14 @@ def check_macros(layout, settings, sizes, report):
                 intruders.append(cell)
         report.check(not intruders, f"{len(intruders)} cells within the {halo} um halo of {name}, such as {intruders[:1]}")
 
+    plan = settings.get("macro_plan")
+    if plan == "columns":
+        check_macro_columns(layout, settings, sizes, report, macros, rams, regfiles)
+        return
+    if plan is not None:
+        print(f"macros: {plan} plan, arrangement not checked")
+        return
+
     # north row in three facing pairs, pin channels blocked
     channel = float(settings["pin_channel"])
     soft = layout["blockages"].get("PLACEMENT + SOFT", [])
@@ -246,6 +254,41 @@ def check_macros(layout, settings, sizes, report):
         box = macro_box(macros[name], sizes)
         report.check(pin_edge_east(macros[name][4]), f"literal bank {name} does not face east ({macros[name][4]})")
         report.check(box[2] < (die[0] + die[2]) / 2 and box[3] < ram_bottom, f"literal bank {name} is not in the south-west corner")
+
+
+def check_macro_columns(layout, settings, sizes, report, macros, rams, regfiles):
+    units = layout["units"]
+    core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
+            max(r[2] for r in layout["rows"]), max(r[1] for r in layout["rows"]) + layout["row_height"])
+    boxes = {name: macro_box(macros[name], sizes) for name in rams + regfiles}
+    middle = (core[0] + core[2]) / 2
+    west = sorted((name for name in rams if boxes[name][2] <= middle), key=lambda name: -boxes[name][1])
+    east = sorted((name for name in rams if boxes[name][0] >= middle), key=lambda name: -boxes[name][1])
+    report.check(len(west) == 3 and len(east) == 3, f"RAM columns hold {len(west)} west and {len(east)} east, not three each")
+
+    # west column mirrored and east column as drawn, so both pin edges face the band
+    for name in west:
+        report.check(macros[name][4] == "MY", f"west RAM {name} is {macros[name][4]}, not MY with its pin edge east")
+        report.check(boxes[name][0] - core[0] <= 5 * units, f"west RAM {name} is {(boxes[name][0] - core[0]) / units:.2f} um from the west core edge")
+    for name in east:
+        report.check(macros[name][4] == "R0", f"east RAM {name} is {macros[name][4]}, not R0 with its pin edge west")
+        report.check(core[2] - boxes[name][2] <= 5 * units, f"east RAM {name} is {(core[2] - boxes[name][2]) / units:.2f} um from the east core edge")
+    for side, names in (("west_column", west), ("east_column", east)):
+        banks = settings.get(side, "").split()
+        placed = [name.replace("\\", "") for name in names]
+        report.check(not banks or len(banks) == len(placed) and all(name.startswith(bank + ".") for bank, name in zip(banks, placed)),
+                     f"{side.replace('_', ' ')} from north to south holds {placed}, not {banks}")
+
+    band_west = max((boxes[name][2] for name in west), default=core[0]) + float(settings["ram_halo"]) * units
+    band_east = min((boxes[name][0] for name in east), default=core[2]) - float(settings["ram_halo"]) * units
+    print(f"macros: columns plan, band x {band_west / units:.3f} to {band_east / units:.3f} um")
+    for name in regfiles:
+        report.check(pin_edge_east(macros[name][4]), f"literal bank {name} does not face east ({macros[name][4]})")
+    if regfiles:
+        left = min(boxes[name][0] for name in regfiles)
+        top = max(boxes[name][3] for name in regfiles)
+        report.check(abs(left - band_west) <= 10 * units and top < (core[1] + core[3]) / 2,
+                     f"literal banks span x from {left / units:.3f} um and up to y {top / units:.3f} um, not the band's south-west corner")
 
 
 def edge_of(x, y, die):
@@ -288,12 +331,15 @@ def check_m7_reserve(layout, settings, report):
     bands = sorted(box for box in layout["blockages"].get("LAYER M7", []))
     reserved = [c for c in centres if any(b[0] <= c <= b[2] for b in bands)]
     print(f"M7 reserve: {len(reserved)} of {count} tracks in {len(bands)} bands")
-    report.check(count % 3 == 0 and 3 * len(reserved) == count, f"M7 reserve is {len(reserved)} of {count} tracks, not exactly one third")
     die = layout["die"]
     report.check(all(b[1] <= die[1] and b[3] >= die[3] for b in bands), "an M7 band does not span the outline")
-    widths = {b[2] - b[0] for b in bands}
-    gaps = {bands[i + 1][0] - bands[i][0] for i in range(len(bands) - 1)}
-    report.check(len(widths) == 1 and len(gaps) <= 1, f"M7 bands are not evenly spaced (widths {sorted(widths)}, periods {sorted(gaps)})")
+    if "macro_plan" in settings:
+        check_m7_periods(centres, bands, settings, report)
+    else:
+        report.check(count % 3 == 0 and 3 * len(reserved) == count, f"M7 reserve is {len(reserved)} of {count} tracks, not exactly one third")
+        widths = {b[2] - b[0] for b in bands}
+        gaps = {bands[i + 1][0] - bands[i][0] for i in range(len(bands) - 1)}
+        report.check(len(widths) == 1 and len(gaps) <= 1, f"M7 bands are not evenly spaced (widths {sorted(widths)}, periods {sorted(gaps)})")
 
     # supply straps, signal wires and vias must stay out of the bands
     extents = list(layout["m7_signal"])
@@ -308,6 +354,31 @@ def check_m7_reserve(layout, settings, report):
     intrusions = [(net, lo) for net, lo, hi in extents if any(b[0] < hi and lo < b[2] for b in bands)]
     report.check(not intrusions, f"{len(intrusions)} M7 wires or vias inside the reserved bands, such as "
                  f"{intrusions[0][0]} at x {intrusions[0][1] / layout['units']:.3f} um" if intrusions else "")
+
+
+# A width that is no whole number of periods leaves a partial period at the
+# east end, whose tracks one narrower band may hold to make up the third.
+def check_m7_periods(centres, bands, settings, report):
+    period = int(settings["m7_period_tracks"])
+    width = int(settings["m7_reserved_tracks"])
+    first = (period - width) // 2
+    count = len(centres)
+    whole = count // period
+    reserved = sum(1 for c in centres if any(b[0] <= c <= b[2] for b in bands))
+    report.check(3 * reserved >= count, f"M7 reserve is {reserved} of {count} tracks, less than one third")
+
+    covered = set()
+    for band in bands:
+        tracks = [i for i, c in enumerate(centres) if band[0] <= c <= band[2]]
+        start = tracks[0] // period * period if tracks else -1
+        if tracks == list(range(start + first, start + first + width)) and start < whole * period:
+            covered.add(start // period)
+        elif tracks and tracks[0] >= whole * period and tracks[-1] == count - 1 and len(tracks) < width:
+            covered.add("east")
+        else:
+            report.faults.append(f"M7 band x {band[0]} to {band[2]} is off the {period}-track period and phase")
+    missing = [k for k in range(whole) if k not in covered]
+    report.check(not missing, f"M7 periods {missing} have no reserved band")
 
 
 def trace_chains(layout, report):
