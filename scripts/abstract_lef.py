@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--band-period", type=float, required=True, help="um")
     parser.add_argument("--band", type=float, nargs=2, required=True, metavar=("FROM", "TO"),
                         help="reserved band within each period, um from the period's start")
+    parser.add_argument("--extra-band", type=float, nargs=2, action="append", default=[], metavar=("FROM", "TO"),
+                        help="a further reserved band, um from the west die edge")
     parser.add_argument("--pin-clearance", type=float, default=0.5,
                         help="um kept open along an edge that has pins on the layer")
     arguments = parser.parse_args()
@@ -120,15 +122,27 @@ def main():
             raise AbstractError(f"{arguments.band_layer} has pins, which the band covers would block")
         period = arguments.band_period
         periods = round(width / period)
-        if abs(periods * period - width) > 1e-3:
+        if abs(periods * period - width) > 1e-3 and not arguments.extra_band:
             raise AbstractError(f"die width {width} is not a whole number of {period} um periods")
         band_from, band_to = arguments.band
         stretches = []
-        for k in range(periods + 1):
-            left = 0.0 if k == 0 else (k - 1) * period + band_to
-            right = min(width, k * period + band_from)
-            if right > left:
-                stretches.append((left, 0.0, right, height))
+        if not arguments.extra_band:
+            for k in range(periods + 1):
+                left = 0.0 if k == 0 else (k - 1) * period + band_to
+                right = min(width, k * period + band_from)
+                if right > left:
+                    stretches.append((left, 0.0, right, height))
+        else:
+            # A partial last period is allowed here, since the extra bands
+            # are there to reserve its tracks.
+            bands = [(k * period + band_from, k * period + band_to) for k in range(periods + 1)
+                     if k * period + band_to <= width + 1e-3]
+            for extra in arguments.extra_band:
+                if not 0 <= extra[0] < extra[1] <= width + 1e-3 or any(extra[0] < b[1] and b[0] < extra[1] for b in bands):
+                    raise AbstractError(f"extra band {extra[0]} to {extra[1]} um is off the die or overlaps a band")
+                bands.append(tuple(extra))
+            edges = [0.0] + [edge for band in sorted(bands) for edge in band] + [width]
+            stretches = [(left, 0.0, min(right, width), height) for left, right in zip(edges[0::2], edges[1::2]) if right > left]
         covers[arguments.band_layer] = stretches
     except (AbstractError, OSError, StopIteration, ValueError) as error:
         print(f"abstract_lef: {error}", file=sys.stderr)

@@ -207,6 +207,7 @@ def check_abstract(arguments, failures):
     band_from, band_to = arguments.band
     bands = [(k * period + band_from, 0.0, k * period + band_to, size[1])
              for k in range(int(size[0] / period + 0.5)) if k * period + band_to <= size[0] + GRID]
+    bands = sorted(bands + [(left, 0.0, right, size[1]) for left, right in arguments.extra_band])
     shapes = obstructions.get(arguments.band_layer, []) + \
         [rect for pin in lef_pins.values() for layer, rect in pin["shapes"] if layer == arguments.band_layer]
     intruders = [(band, rect) for band in bands for rect in shapes if overlaps(band, rect)]
@@ -215,7 +216,8 @@ def check_abstract(arguments, failures):
     if len(intruders) > 10:
         failures.append(f"{len(intruders) - 10} more {arguments.band_layer} shapes in the bands")
     covered = sum(rect[2] - rect[0] for rect in obstructions.get(arguments.band_layer, []) if rect[3] - rect[1] >= size[1] - GRID)
-    print(f"  bands     {len(bands)} {arguments.band_layer} bands of {band_to - band_from:.3f} um every {period:g} um, "
+    extra = f" and {len(arguments.extra_band)} more" if arguments.extra_band else ""
+    print(f"  bands     {len(bands) - len(arguments.extra_band)} {arguments.band_layer} bands of {band_to - band_from:.3f} um every {period:g} um{extra}, "
           f"{len(intruders)} shapes in them, {covered:.3f} um of width covered between them")
     if not bands:
         failures.append("no reserved band fits the LEF width")
@@ -404,6 +406,8 @@ def main():
     parser.add_argument("--band-layer", default="M7")
     parser.add_argument("--band-period", type=float, required=True, help="um")
     parser.add_argument("--band", type=float, nargs=2, required=True, metavar=("FROM", "TO"))
+    parser.add_argument("--extra-band", type=float, nargs=2, action="append", default=[], metavar=("FROM", "TO"),
+                        help="a further reserved band, um from the west die edge")
     parser.add_argument("--netlist", help="the final netlist, for the model's wrapper")
     parser.add_argument("--database", help="the final layout database, timed as the reference")
     parser.add_argument("--spef", default="")
