@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -85,7 +86,12 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    directions = read_pin_directions(sorted(Path("/opt/orfs/flow/platforms/asap7/lef").glob("asap7sc7p5t_28_L_1x_*.lef")))
+    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
+    lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    if not lefs:
+        print(f"no cell LEF in {platform / 'lef'}")
+        return 1
+    directions = read_pin_directions(lefs)
     reference = args.reference.read_text()
     if "- spare_" not in reference:
         reference = insert_spares(reference, settings, directions)
