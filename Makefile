@@ -30,6 +30,8 @@ MODE_SDC         := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/shift.sdc $(MODE_SD
 # wire on each side, as the floorplan blocks them
 M7_BAND_PERIOD   := 9.6
 M7_BAND          := 3.200 6.368
+# Bands outside the period, from and to in um; none in the 1.0 outline
+M7_EXTRA_BAND    :=
 
 # Parameter overrides for synthesis experiments only (NAME=VALUE ...); the
 # design's own values are the RTL defaults, which sign-off also reads.
@@ -86,7 +88,7 @@ SIGNOFF_OUT      := build/signoff
 
 export DESIGN FLOW_HOME SIGNOFF_HOME PLATFORM_DIR LIB_DIR LEF_DIR
 export TECH_LEF SC_LEF MACRO_LEF MACRO_LIB LIB_SS LIB_TT LIB_FF DONT_USE_CELLS
-export SYNTH_NETLIST FLOW_DIR FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND
+export SYNTH_NETLIST FLOW_DIR FLOW_SDC LAYOUT_DIR PLACED_DEF PLACED_NETLIST M7_BAND_PERIOD M7_BAND M7_EXTRA_BAND
 export PNR PNR_FLAGS PNR_THREADS OPENROAD OPENROAD_FLAGS KLAYOUT STA PYTHON
 
 # Project checks of scan, reset, BIST, clock tree and drop
@@ -232,11 +234,11 @@ BUMP_LIST        := signoff/seqx_bumps.toml
 
 .PHONY: bumps
 bumps: pdn
-	$(PYTHON) scripts/bump_sources.py $(LAYOUT_DIR)/2_pdn.def > $(BUMP_LIST)
+	$(PYTHON) scripts/bump_sources.py $(LAYOUT_DIR)/2_pdn.def --name $(notdir $(BUMP_LIST)) > $(BUMP_LIST)
 
 .PHONY: bumps-check
 bumps-check: pdn
-	$(PYTHON) scripts/bump_sources.py $(LAYOUT_DIR)/2_pdn.def > $(LAYOUT_DIR)/bumps.toml
+	$(PYTHON) scripts/bump_sources.py $(LAYOUT_DIR)/2_pdn.def --name $(notdir $(BUMP_LIST)) > $(LAYOUT_DIR)/bumps.toml
 	cmp $(LAYOUT_DIR)/bumps.toml $(BUMP_LIST) || { echo "$(BUMP_LIST) is out of date: make bumps"; exit 1; }
 
 # Macro views for power and drop: the kit's Liberty without its power groups,
@@ -395,7 +397,7 @@ handoff: gds
 .PHONY: views-check
 views-check:
 	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef --gds $(HANDOFF_DIR)/seqx.gds \
-	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) \
+	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) $(if $(M7_EXTRA_BAND),--extra-band $(M7_EXTRA_BAND)) \
 	    --netlist $(HANDOFF_DIR)/seqx.v --database $(LAYOUT_DIR)/6_final.odb --spef $(HANDOFF_DIR)/seqx.spef \
 	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
 	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(MODE_SDC_DIR)/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
@@ -634,6 +636,124 @@ grade-plan:
 	    $(PNR) $(PNR_FLAGS) scripts/path_plan.tcl > $(PLAN_DIR)/$(PLAN_STAGE).log 2>&1 \
 	    || { tail -20 $(PLAN_DIR)/$(PLAN_STAGE).log; exit 1; }
 	$(PYTHON) scripts/path_plan.py $(PLAN_DIR)/$(PLAN_STAGE).tsv --period-ns $(GRADE_PERIOD_NS) | tee $(PLAN_DIR)/$(PLAN_STAGE).txt
+
+# =============================================================================
+# Derivative seqx_portrait: the portrait slot
+# =============================================================================
+
+# A new layout of release 1.1's function at 1.0 GHz, synthesized afresh from
+# ECO 1's patched copy with the 1.0 constraints, in a slot of 183.060 by
+# 297.600 um under the chip's own bump array, with spare cells. Changes that
+# timing needs are further patches in portrait/seqx_portrait/.
+PORTRAIT         := $(DESIGN)_portrait
+PORTRAIT_DIR     := build/$(PORTRAIT)
+PORTRAIT_SOURCE  := $(PORTRAIT_DIR)/source
+PORTRAIT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard portrait/$(PORTRAIT)/*.patch))
+PORTRAIT_CONFIG  := signoff/$(PORTRAIT).toml
+PORTRAIT_FLOW_DIR := flow/$(PORTRAIT)
+PORTRAIT_BUMPS   := signoff/$(PORTRAIT)_bumps.toml
+PORTRAIT_DESIGN  := --flow-config $(PORTRAIT_FLOW_DIR)/settings.tcl
+
+# The slot's last M7 tracks, past the 19th whole band period, are reserved
+# as a band of their own.
+PORTRAIT_EXTRA_BAND := 182.400 183.008
+
+# Settings of the recursive calls that build and check the derivative
+PORTRAIT_VARS     = BUILD_DIR=$(PORTRAIT_DIR) SIGNOFF_CONFIG='$(PORTRAIT_CONFIG)' LIMITS_FILE=signoff/$(PORTRAIT).limits.toml \
+                    RTL_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(PORTRAIT_SOURCE)/tb \
+                    FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
+                    IMAGE_PREFIX=$(PORTRAIT)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 \
+                    IR_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) IR_MAP_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) \
+                    IR_TABLES_DIR=doc/ir_report/$(PORTRAIT) IR_IMAGE_PREFIX=$(PORTRAIT)_
+
+.PHONY: portrait-source
+portrait-source:
+	@$(call source_copy,$(PORTRAIT_SOURCE),$(PORTRAIT_PATCHES),$(PORTRAIT_DESIGN))
+
+.PHONY: portrait-bench
+portrait-bench: portrait-source
+	$(MAKE) --no-print-directory bench $(PORTRAIT_VARS)
+
+.PHONY: portrait-synth
+portrait-synth: portrait-source
+	$(MAKE) --no-print-directory synth $(PORTRAIT_VARS)
+
+# Layout stages of the derivative, by name: make portrait-place, ...
+PORTRAIT_STAGES  := floorplan pdn scan place cts route finish gds images
+
+.PHONY: $(addprefix portrait-,$(PORTRAIT_STAGES))
+$(addprefix portrait-,$(PORTRAIT_STAGES)): portrait-%: portrait-source
+	$(MAKE) --no-print-directory $* $(PORTRAIT_VARS)
+
+# The derivative from the RTL to its final layout and timing views
+.PHONY: portrait
+portrait: portrait-gds
+
+.PHONY: portrait-function
+portrait-function: portrait-source
+	$(SIGNOFF) run $(PORTRAIT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(PORTRAIT)-function
+
+# The derivative's own feed points under the slot's bump array
+.PHONY: portrait-bumps portrait-bumps-check
+portrait-bumps: portrait-pdn
+	$(MAKE) --no-print-directory bumps $(PORTRAIT_VARS)
+
+portrait-bumps-check: portrait-pdn
+	$(MAKE) --no-print-directory bumps-check $(PORTRAIT_VARS)
+
+.PHONY: portrait-floorplan-check
+portrait-floorplan-check: portrait-place
+	$(MAKE) --no-print-directory floorplan-check $(PORTRAIT_VARS)
+
+# Spare clusters on the final layout against their places at insertion
+.PHONY: spare-check
+spare-check:
+	$(PYTHON) scripts/check_spares.py $(LAYOUT_DIR)/6_final.def --reference $(LAYOUT_DIR)/3_scan.def \
+	    --settings $(FLOW_DIR)/settings.tcl
+
+# The derivative's own layout checks, each seen to fail on faulty copies of
+# its placed layout: spares moved, sized, connected or missing, an M7 band
+# removed or shifted, the east-end band left out of the views
+.PHONY: portrait-check-faults
+portrait-check-faults: portrait-place
+	$(PYTHON) tests/spares/spare_cases.py $(PORTRAIT_DIR)/layout/3_scan.def --final $(PORTRAIT_DIR)/layout/4_place.def \
+	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl
+	$(PYTHON) tests/floorplan/m7_band_cases.py $(PORTRAIT_DIR)/layout/4_place.def --settings $(PORTRAIT_FLOW_DIR)/settings.tcl
+	$(PYTHON) tests/views/extra_band_cases.py $(PORTRAIT_DIR)/layout/4_place.def --band-period $(M7_BAND_PERIOD) \
+	    --band $(M7_BAND) --extra-band $(PORTRAIT_EXTRA_BAND)
+
+# Project checks of the derivative's final layout
+PORTRAIT_OWN_CHECKS := slvt-share floorplan-check spare-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: portrait-own-checks
+portrait-own-checks:
+	$(MAKE) --no-print-directory own-checks $(PORTRAIT_VARS) OWN_CHECKS="$(PORTRAIT_OWN_CHECKS)" \
+	    RESET_NETLIST=$(PORTRAIT_DIR)/layout/6_final.v
+
+.PHONY: portrait-signoff
+portrait-signoff: portrait portrait-bumps-check power-views
+	status=0; $(SIGNOFF) run $(PORTRAIT_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-own-checks || status=1; \
+	exit $$status
+
+.PHONY: portrait-handoff
+portrait-handoff: portrait
+	$(MAKE) --no-print-directory handoff $(PORTRAIT_VARS)
+
+# The derivative's drop tables and maps for doc/ir_report.rst, from its whole
+# sign-off run: make portrait-ir-maps IR_RUN_NAME='run NNN'
+.PHONY: portrait-ir-maps
+portrait-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(PORTRAIT_VARS)
+
+.PHONY: portrait-route-reserve
+portrait-route-reserve:
+	$(MAKE) --no-print-directory route-reserve $(PORTRAIT_VARS)
+
+.PHONY: portrait-signoff-release
+portrait-signoff-release:
+	$(SIGNOFF) run $(PORTRAIT_CONFIG) --release
 
 # =============================================================================
 # Release

@@ -143,7 +143,7 @@ $(HANDOFF_DIR)/seqx.lef: $(LAYOUT_DIR)/6_final.odb scripts/abstract_lef.py
 	@[ -n "$(M7_BAND)" ] || { echo "M7_BAND is not set: run from the top Makefile"; exit 1; }
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/abstract_lef.py $(LAYOUT_DIR)/6_final.lef $@ \
-	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND)
+	    --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) $(if $(M7_EXTRA_BAND),--extra-band $(M7_EXTRA_BAND))
 
 $(HANDOFF_DIR)/seqx_%.sdc: $(LAYOUT_DIR)/6_final.odb $(MODE_SDC_DIR)/%.sdc scripts/mode_sdc.tcl
 	mkdir -p $(dir $@)

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("def_file", help="a layout stage with the power grid")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--name", default="seqx_bumps.toml", help="the feed point file's name, for its banner")
     args = parser.parse_args()
 
     (die_x0, die_y0, die_x1, die_y1), straps = read_def(args.def_file)
@@ -76,7 +77,7 @@ def main():
                     sources[net].append((strap_x, point_y))
 
     print("# " + "-" * 77)
-    print("# seqx_bumps.toml : bump feed points, written by scripts/bump_sources.py")
+    print(f"# {args.name} : bump feed points, written by scripts/bump_sources.py")
     print("# " + "-" * 77)
     print()
     print(f"# {columns} x {rows} bumps on a {PITCH_UM:g} um pitch, the first {FIRST_UM:g} um from the lower-left")

@@ -28,7 +28,7 @@ def edit_band(text, index, shift=None):
 def main():
     parser = argparse.ArgumentParser(description="Run the floorplan check on a placed layout and on copies with a faulty M7 reserve.")
     parser.add_argument("def_file", type=Path, help="placed layout of the portrait plan")
-    parser.add_argument("--settings", type=Path, default=Path("tests/cases/portrait_settings.tcl"))
+    parser.add_argument("--settings", type=Path, default=Path("flow/seqx_portrait/settings.tcl"))
     args = parser.parse_args()
 
     text = args.def_file.read_text()

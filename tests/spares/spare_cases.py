@@ -82,7 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the spare cell check on a layout and on faulty copies of it.")
     parser.add_argument("reference", type=Path, help="layout of the insertion stage, or a layout without spares")
     parser.add_argument("--final", type=Path, help="final layout, else the reference")
-    parser.add_argument("--settings", type=Path, default=Path("tests/cases/portrait_settings.tcl"))
+    parser.add_argument("--settings", type=Path, default=Path("flow/seqx_portrait/settings.tcl"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
