@@ -121,15 +121,21 @@ if {$macro_plan eq "columns"} {
 # -----------------------------------------------------------------------------
 # Literal banks in the band's south-west corner
 # -----------------------------------------------------------------------------
-# Both columns face east, toward the literal aligner; bank b sits in row
-# b / 2 so the byte lanes run south to north as the literal pins do.
+# The banks stand in one row, each facing east toward the literal aligner,
+# in bank order from west to east. Two by two they would stand in front of
+# the read data pins of the west column's south macro, whose 256 lines
+# would then have to cross the banks' strapped M6.
+# Their origins stand on a 0.432 um grid, which holds both the sites and the
+# M5 tracks, as the 1.0 bank at the core's corner does; off that grid the
+# router left hundreds of spacing faults at the pins of the bank nearest
+# the band.
 set bank 0
+set regfile_grid 0.432
 set regfile_x0 [expr {$macro_plan eq "columns" ? $band_x0 : $core_x0}]
+set regfile_pitch [expr {ceil(($regfile_width + $regfile_channel) / $regfile_grid) * $regfile_grid}]
 foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
-  set column [expr {$bank % 2}]
-  set row [expr {$bank / 2}]
-  set x [expr {ceil(($regfile_x0 + $column * ($regfile_width + $regfile_channel)) / $site_width) * $site_width}]
-  set y [expr {$core_y0 + $row * ceil(($regfile_height + 2 * $regfile_halo) / $macro_grid) * $macro_grid}]
+  set x [expr {ceil($regfile_x0 / $regfile_grid) * $regfile_grid + $bank * $regfile_pitch}]
+  set y $core_y0
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   incr bank
 }

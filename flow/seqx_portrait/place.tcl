@@ -44,6 +44,20 @@ foreach strip [lsort -unique $strips] {
   lappend bands [create_blockage -region $strip -max_density $place_band_density]
 }
 
+# Global placement puts no logic west of the literal banks, under the west
+# column, where every wire to the band would cross the banks.
+if {$macro_plan eq "columns"} {
+  set west_strip [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $macro_ram && [$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+      lset west_strip 2 [expr {[$box xMax] + $halo}]
+      lset west_strip 3 [expr {min([lindex $west_strip 3], [$box yMin] - $halo)}]
+    }
+  }
+  lappend bands [create_blockage -region [lmap value $west_strip {expr {$value / double($dbu)}}]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 foreach band $bands {
   odb::dbBlockage_destroy $band
@@ -81,6 +95,24 @@ foreach port $reset_ports {
 }
 estimate_parasitics -placement
 repair_design
+
+# Setup repair behind the tree takes out buffers that lie on no failing
+# path, port buffers among them, so each data port's own buffer is kept.
+# The scan ports are left out, since the chains are stitched again after
+# the tree.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "place: $kept port buffers kept from repair"
 
 # -----------------------------------------------------------------------------
 # Detailed placement

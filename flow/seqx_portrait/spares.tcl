@@ -4,7 +4,7 @@
 
 # Logic band between the macro columns, or below the macro rows
 proc logic_band {} {
-  global macro_ram ram_halo macro_plan
+  global macro_ram macro_regfile ram_halo macro_plan
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -23,6 +23,12 @@ proc logic_band {} {
       set x0 [expr {max($x0, [$box xMax] + $halo)}]
     } elseif {[$box xMin] > $middle} {
       set x1 [expr {min($x1, [$box xMin] - $halo)}]
+    }
+  }
+  # No cluster stands beside the literal banks, south of their top edge.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_regfile} {
+      set y0 [expr {max($y0, [[$inst getBBox] yMax] + $halo)}]
     }
   }
   if {$macro_plan eq "rows"} {
