@@ -265,7 +265,8 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --settings $(FLOW_DIR)/settings.tcl
 
 # Every step runs even after one fails, so that a landing sees all its faults.
-CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check
+CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check \
+                    portrait-floorplan-check portrait-check-faults
 
 .PHONY: ci
 ci:
@@ -286,11 +287,11 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
-# Release 1.0, ECO 1 and the 1.2 GHz grade, each with the sign-off command
-# and its own checks, and the hand-off views of ECO 1 and the grade with
-# their checks
+# Release 1.0, ECO 1, the 1.2 GHz grade and the portrait derivative, each
+# with the sign-off command and its own checks, and the hand-off views of
+# ECO 1, the grade and the derivative with their checks
 .PHONY: signoff
-signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check
+signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check portrait portrait-bumps-check
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -299,6 +300,9 @@ signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-
 	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
+	$(SIGNOFF) run $(PORTRAIT_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-own-checks || status=1; \
+	$(MAKE) --no-print-directory portrait-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -663,7 +667,7 @@ PORTRAIT_VARS     = BUILD_DIR=$(PORTRAIT_DIR) SIGNOFF_CONFIG='$(PORTRAIT_CONFIG)
                     RTL_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(PORTRAIT_SOURCE)/tb \
                     FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
-                    IMAGE_PREFIX=$(PORTRAIT)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 \
+                    IMAGE_PREFIX=$(PORTRAIT)_ \
                     IR_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) IR_MAP_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) \
                     IR_TABLES_DIR=doc/ir_report/$(PORTRAIT) IR_IMAGE_PREFIX=$(PORTRAIT)_
 
@@ -751,6 +755,12 @@ portrait-ir-maps:
 portrait-route-reserve:
 	$(MAKE) --no-print-directory route-reserve $(PORTRAIT_VARS)
 
+# The comparison floorplan, with the macros in two rows of pairs along the
+# north edge, to the clock tree and its route reserve sweep
+.PHONY: portrait-rows
+portrait-rows:
+	$(MAKE) --no-print-directory portrait-cts portrait-route-reserve PORTRAIT_DIR=$(PORTRAIT_DIR)_rows MACRO_PLAN=rows
+
 .PHONY: portrait-signoff-release
 portrait-signoff-release:
 	$(SIGNOFF) run $(PORTRAIT_CONFIG) --release
@@ -764,7 +774,8 @@ portrait-signoff-release:
 # the RTL, then each step below runs, even after one fails, and any failure
 # fails the release.
 RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
-                    grade-signoff-release grade-own-checks grade-handoff
+                    grade-signoff-release grade-own-checks grade-handoff \
+                    portrait-signoff-release portrait-own-checks portrait-handoff
 
 .PHONY: release
 release:
@@ -773,6 +784,7 @@ release:
 	$(MAKE) --no-print-directory clean
 	status=0; \
 	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check \
+	    portrait portrait-bumps-check \
 	    || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
@@ -794,4 +806,4 @@ validate:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(SIGNOFF_OUT)
