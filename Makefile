@@ -302,6 +302,7 @@ signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	$(SIGNOFF) run $(PORTRAIT_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory portrait-own-checks || status=1; \
+	$(MAKE) --no-print-directory portrait-equiv || status=1; \
 	$(MAKE) --no-print-directory portrait-handoff || status=1; \
 	exit $$status
 
@@ -698,6 +699,11 @@ portrait: portrait-gds
 portrait-function: portrait-source
 	$(SIGNOFF) run $(PORTRAIT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(PORTRAIT)-function
 
+# The final netlist, spare cells and all, against the derivative's RTL
+.PHONY: portrait-equiv
+portrait-equiv: portrait
+	$(MAKE) --no-print-directory equiv $(PORTRAIT_VARS) PLACED_NETLIST=$(PORTRAIT_DIR)/layout/6_final.v
+
 # The derivative's own feed points under the slot's bump array
 .PHONY: portrait-bumps portrait-bumps-check
 portrait-bumps: portrait-pdn
@@ -775,7 +781,7 @@ portrait-signoff-release:
 # fails the release.
 RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
                     grade-signoff-release grade-own-checks grade-handoff \
-                    portrait-signoff-release portrait-own-checks portrait-handoff
+                    portrait-signoff-release portrait-own-checks portrait-equiv portrait-handoff
 
 .PHONY: release
 release:
