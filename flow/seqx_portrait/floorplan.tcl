@@ -128,11 +128,13 @@ if {$macro_plan eq "columns"} {
 # Their origins stand on a 0.432 um grid, which holds both the sites and the
 # M5 tracks, as the 1.0 bank at the core's corner does; off that grid the
 # router left hundreds of spacing faults at the pins of the bank nearest
-# the band.
+# the band. A bank is fed only through the M7 pair of the free stretch
+# above it, so the banks stand two band periods apart, rounded down to that
+# grid, and each one lies under a pair.
 set bank 0
 set regfile_grid 0.432
 set regfile_x0 [expr {$macro_plan eq "columns" ? $band_x0 : $core_x0}]
-set regfile_pitch [expr {ceil(($regfile_width + $regfile_channel) / $regfile_grid) * $regfile_grid}]
+set regfile_pitch [expr {floor(2 * $m7_period_tracks * $m7_pitch / $regfile_grid) * $regfile_grid}]
 foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
   set x [expr {ceil($regfile_x0 / $regfile_grid) * $regfile_grid + $bank * $regfile_pitch}]
   set y $core_y0

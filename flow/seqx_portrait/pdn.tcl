@@ -88,6 +88,30 @@ add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Every macro must lie under M7 straps of both nets, since its own grid
+# reaches the core's only through them.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set over 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7" && \
+            [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] && \
+            [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+          incr over
+        }
+      }
+    }
+    if {$over == 0} {
+      error "pdn: no $net strap on M7 over [$inst getName]"
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

@@ -30,7 +30,6 @@ set row_height              0.270
 set macro_ram               fakeram7_256x256
 set macro_regfile           fakeregfile_128x64
 set ram_halo                2.0
-set regfile_channel         8.0
 set regfile_halo            1.0
 
 # Macros in a west and an east column of three, pin edges facing the logic
