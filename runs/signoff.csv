@@ -56,3 +56,21 @@ seqx_1g2,setup_slack_ns,0.047701
 seqx_1g2,synth_cells,44494
 seqx_1g2,timed_endpoints,68290
 seqx_1g2,wire_length_um,855055
+seqx_portrait,bench_copy_bytes_per_cycle,32
+seqx_portrait,bench_latency_cycles,8
+seqx_portrait,bench_literal_bytes_per_cycle,32
+seqx_portrait,bench_sustained_end_ns,12659.5
+seqx_portrait,bench_sustained_start_ns,9646.5
+seqx_portrait,cell_area_um2,7483.46
+seqx_portrait,core_area_um2,52410.1
+seqx_portrait,die_area_um2,54478.7
+seqx_portrait,excepted_endpoints,3112
+seqx_portrait,exceptions,47
+seqx_portrait,hold_slack_ns,0.009858
+seqx_portrait,max_delays_ns,31
+seqx_portrait,period_ns,1
+seqx_portrait,power_mw,59.4414
+seqx_portrait,setup_slack_ns,0.086684
+seqx_portrait,synth_cells,39952
+seqx_portrait,timed_endpoints,66485
+seqx_portrait,wire_length_um,802160
