@@ -340,3 +340,55 @@ V12   ``prefill_hold`` held at 0 in the   none       The grant flushes the liter
       pending.                                       or two later, which the 20 ns test
                                                      clock does not resolve.
 ====  ==================================  =========  ==================================  ======================  ========================
+
+-----------------------------------------
+7. Fourth review: the portrait derivative
+-----------------------------------------
+
+The plan of the derivative ``seqx_portrait`` and its locked limits were
+worked through against the 1.0 specification, flow settings and run records,
+with channel capacity, track counts and clock distances recomputed for the
+183.060 by 297.600 um slot. The findings are kept below, and the derivative
+is described in section 13 of the specification.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+P1    With the dictionary pair in a row   serious    The macros stand in two columns of  the floorplan           fixed, the column plan
+      over the window pairs, one window              three facing a central band, so no  comparison at           routes without overflow
+      pair carries its own and the                   bus crosses a macro (specification  placement and global    at 10% and 12% and by
+      dictionary's buses, about 2,090                13.3); the two-row plan is kept as  route, and the route    one track from 14%; the
+      signals on about 2,230 tracks, and             the comparison, and a plan is       reserve sweep of the    two-row plan overflowed
+      all 3,138 macro signals turn into              accepted only with no overflow at   chosen layout (runs     50 tracks at 10%, mostly
+      a band a third narrower.                       the 1.0 reserves and none below     033 and 034)            over window pair 1 and
+                                                     12% on M4 to M7.                                            beside the dictionary
+                                                                                                                 pair
+P2    A third of the slot's 2,861 M7      moderate   At least a third is reserved on     ``make                  fixed, 960 of 2,860
+      tracks is not a whole number, and              the 1.0 period and phase, with the  portrait-check-faults`` tracks (33.57%); the
+      the 1.0 floorplan script and check             leftover tracks of the last         and the floorplan       check failed with band 9
+      want whole periods and exactly a               partial period in an east-end band  check; the views check  removed (910 tracks),
+      third.                                         (specification 13.4); the check     of the hand-off LEF     with a band shifted and
+                                                     requires at least a third; the                              with the east band
+                                                     LEF and views check take the                                removed
+                                                     extra band.
+P3    A dont_touch spare flop cannot be   moderate   dont_touch on the spare gates and   scan shift through      fixed, 16 chains shift
+      stitched, clocked by the tree or               their tie cells only; the spare     every chain on the      with the 48 spare flops
+      given a hold buffer.                           flops are ordinary scan flops with  final netlist; ``make   on them, and 528 spares
+                                                     D tied, left free (specification    spare-check`` on the    by kind and cluster on
+                                                     13.6).                              final layout (run 035)  the final layout
+====  ==================================  =========  ==================================  ======================  ========================
+
+The lesser points of the round were taken into the plan as below.
+
+* The northern macros' clock pins lie about 300 um from the ``clk`` port, at
+  the top end of their pin edges. The clock report of the final layout gives
+  the macros' clock arrival (290.6 to 301.7 ps) within the registers' spread
+  (285.1 to 312.0 ps, skew 26.9 ps, against 41.4 ps in 1.0), run 035.
+* Spare clusters stand inside the logic band only, north of the literal
+  banks and 6 um in from the halos, since a spare flop far from any logic
+  would hang the tree far from the functional clock pins.
+* In a two-row floorplan the dictionary read would be a single-cycle P4 to
+  P5 path about 90 um longer than a window read. The column plan was chosen,
+  in which the dictionary banks take the north slots; the worst path through
+  their read pins keeps 319.7 ps of setup slack in the flow's timing of the
+  final layout, against 240.3 ps through window bank 2.

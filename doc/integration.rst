@@ -334,8 +334,98 @@ in SEQX Static Drop Report, section 6. The grade's scan chains are stitched
 anew by location, so a test program must take the chain order and lengths
 from the grade's own netlist.
 
+--------------------------------
+12. Derivative ``seqx_portrait``
+--------------------------------
+
+The derivative ``seqx_portrait`` is the block for a chip whose top has room
+for it only in a portrait slot of 183.060 um wide and 297.600 um tall. It
+has the 1.0 block's ports, modes, clocks and port budgets, and release 1.1's
+function, but it is a new synthesis and layout (SEQX Sequence Execution
+Engine, section 13), so only its own views may be used with it. ``make
+portrait-handoff`` builds them in ``build/seqx_portrait/handoff/`` and checks
+them as section 10 describes, with the 1.0 mode constraints. The block must
+be placed in R0 with its origin at the slot's lower-left corner, because its
+bump phase and M7 bands are fixed relative to that corner.
+
+The chip's bump array continues over the slot with the same phase: the
+first bump centre lies 25 um from the slot's left and bottom edges, so a VDD
+bump centre must fall at (25, 25) um of the block. The bumps over the block
+are listed below.
+
+======  =========  ==========  ==========  ==========  ==========
+Row j   y (um)     x = 25      x = 75      x = 125     x = 175
+======  =========  ==========  ==========  ==========  ==========
+5       275        VSS         VDD         VSS         VDD
+4       225        VDD         VSS         VDD         VSS
+3       175        VSS         VDD         VSS         VDD
+2       125        VDD         VSS         VDD         VSS
+1       75         VSS         VDD         VSS         VDD
+0       25         VDD         VSS         VDD         VSS
+======  =========  ==========  ==========  ==========  ==========
+
+The pins keep their edges, west for sequences and literals, east for the
+output stream and south for the rest, but every pin stands elsewhere, as the
+table shows. The south edge holds the same groups in the same order as in
+section 3, over 183.060 um.
+
+==========================================  =====  =====  =====  =====================================
+Ports                                       Pins   Edge   Layer  Stretch (um)
+==========================================  =====  =====  =====  =====================================
+``lit_*``                                   265    west   M6     y = 36.76 to 106.76
+``seq_*``                                   76     west   M6     y = 107.76 to 147.76
+``m_axis_*``, alternate ports               146    east   M4     y = 2.16 to 30.40
+``m_axis_*``, the others                    146    east   M6     y = 2.16 to 122.16
+``dict_*``                                  259    south  M5     x = 5.49 to 82.38
+``clk``, ``rst_n``                          2      south  M5     x = 89.70 to 93.36
+``apb_*``                                   83     south  M5     x = 98.85 to 128.14
+TAP ports, ``scan_en``, ``test_mode``       7      south  M5     x = 131.80 to 139.13
+``scan_in``, ``scan_out``                   32     south  M5     x = 142.79 to 177.57
+==========================================  =====  =====  =====  =====================================
+
+The M7 bands keep the 1.0 period and phase from the slot's west edge: band k
+spans x = 9.6k + 3.200 um to x = 9.6k + 6.368 um for k = 0 to 18. The slot
+ends 10 tracks into a 20th period, and those tracks, from x = 182.400 to
+183.008 um, are reserved as a band of their own. The reserve is 960 of the
+2,860 M7 tracks (33.57%), and the hand-off LEF leaves all 20 bands open.
+
+The derivative carries 48 clusters of spare cells for changes in metal
+alone, named ``spare_r<row>_c<column>_<kind><index>``: in each, a scan flop
+on a chain with its D pin tied low, two inverters, a buffer, two NAND2, a
+NOR2, an AO21, an OA21 and an XOR2 gate, all inputs tied low by the
+cluster's ``TIELOx1`` cell and outputs open. The gates and tie cells are
+fixed and dont_touch. A change that uses a spare flop must take its clock
+and chain as they stand.
+
+The table below gives what else differs for the chip. The derivative's
+figures are from its sign-off run, run 035, and the 1.0 GHz hand-off's
+(ECO 1) from run 024.
+
+==============================  ======================  ======================
+Item                            1.0 GHz hand-off        Derivative
+==============================  ======================  ======================
+Die                             297.600 x 183.060 um    183.060 x 297.600 um
+Bumps over the block            6 columns, 4 rows       4 columns, 6 rows
+M7 bands                        31 of 3.168 um          19 of 3.168 um and one
+                                                        of 0.608 um
+Insertion delay at the          245 to 286 ps           285.1 to 312.0 ps
+registers, SS
+Skew at the registers, SS       41.4 ps                 26.9 ps
+Peak power, sustained workload  60.66 mW                59.44 mW
+Scan chains                     15 on ``clk``, 1 on     the same ports, new
+                                ``apb_pclk``            order, 377 to 636
+                                                        flops a chain
+Spare cells                     none                    528 in 48 clusters
+==============================  ======================  ======================
+
+The chip's clock tree must balance the derivative's insertion delay, which
+its Liberty models hold. The scan chains are stitched anew by location and
+include the spare flops, so a test program must take the chain order and
+lengths from the derivative's own netlist. The derivative's drop figures
+are in SEQX Static Drop Report, section 7.
+
 ----------------
-12. Known limits
+13. Known limits
 ----------------
 
 The hand-off rests on the points below.

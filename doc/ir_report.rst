@@ -189,8 +189,37 @@ share of the VSS drop rose from 4.32 to 5.66 mV.
 
 .. include:: ir_report/seqx_1g2/maps.inc
 
+-----------------------------------
+7. Derivative ``seqx_portrait``
+-----------------------------------
+
+The derivative stands in a slot of 183.060 by 297.600 um under the chip's own
+bump array, four columns by six rows with the same phase, and builds the
+grid of section 3 from that array, with its own feed points. The M5 pairs
+over the cells stand 5.4 um apart, as in the grade, and each literal bank
+lies under one M7 pair, through which alone its grid is fed (SEQX Sequence
+Execution Engine, section 13.5). The macros and the clock are those of the
+1.0 block. The tables below come from the derivative's sign-off run,
+run 035, in the same way as those of sections 2 to 4, and the limit and the
+level shares are the same.
+
+.. include:: ir_report/seqx_portrait/power.inc
+
+.. include:: ir_report/seqx_portrait/drop.inc
+
+.. include:: ir_report/seqx_portrait/levels.inc
+
+Every level lies within its share. The rails take 1.89 and 2.38 mV, under
+half of the 4.14 and 4.58 mV of the 1.0 grid at about the same power, since
+the M5 pairs stand twice as close. The top straps take less than in 1.0 as
+well (2.73 and 2.87 mV against 3.31 and 4.32 mV), which this run does not
+explain further. The worst points are a clock leaf buffer in the band's
+middle (VDD) and one beside literal bank 3 (VSS).
+
+.. include:: ir_report/seqx_portrait/maps.inc
+
 -------------
-7. Generation
+8. Generation
 -------------
 
 ``make ir-drop`` runs the sign-off power and drop checks alone into
@@ -200,7 +229,9 @@ analysis and writes the tables in ``doc/ir_report/`` and the pictures
 ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png`` from the whole
 sign-off run, or from the run that ``IR_MAP_RUN`` names. ``make
 grade-ir-maps`` does the same for the grade, into ``doc/ir_report/seqx_1g2/``
-and pictures whose names start with ``seqx_1g2_``. The script fails when
+and pictures whose names start with ``seqx_1g2_``, and ``make
+portrait-ir-maps`` for the derivative, into ``doc/ir_report/seqx_portrait/``
+and pictures whose names start with ``seqx_portrait_``. The script fails when
 a check of the run did not pass, when the voltage files do not hold the run's
 worst node, or when the bump currents do not add up to the run's power within
 5%. ``make ir-report`` checks the drop at 1.25 times against the limit.

@@ -1340,3 +1340,204 @@ M9 to M6 straps, so the committed feed points are unchanged. At 1.2 GHz the
 against their 5.0 mV share (section 8.3, finding G5). The grade halves the
 M5 pitch over the cells to 5.4 um, which halves each rail's run to a stack
 and doubles the stacks.
+
+--------------------------------
+13. Derivative ``seqx_portrait``
+--------------------------------
+
+The derivative ``seqx_portrait`` is the block for a second chip, whose top
+has room for it only in a portrait slot of 183.060 by 297.600 um, the 1.0
+outline turned by a quarter. It is a new layout of release 1.1's function at
+1.0 GHz: ECO 1's patched copy of the RTL, synthesized afresh with the 1.0
+constraint files, so the cells that ECO 1 could only shrink in place are
+gone (39,952 synthesized cells, as in ECO 1's reference). Ports, modes,
+constraints, budgets and cycle behaviour are those of the 1.0 block, and the
+locked testbench runs on it unchanged. It is also the first layout of the
+block with spare cells, so that a later functional change can be made in
+metal alone. The 1.0 sources, flow and constraints are untouched, and the
+derivative's layout lives in ``flow/seqx_portrait/``.
+
+13.1 Changes against the 1.0 GHz block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below lists what differs.
+
+==========================  ============================  ================================
+Item                        1.0 GHz block                 Derivative
+==========================  ============================  ================================
+RTL                         release 1.0                   release 1.1, synthesized afresh
+Die                         297.600 x 183.060 um          183.060 x 297.600 um
+Macros                      one row of three pairs        two columns of three (13.3)
+                            along the north edge
+Literal banks               two by two in the south-west  one row in the band's south-west
+                            corner                        corner
+West pins                   literals beside the banks     literals and sequences on M6
+                                                          north of the banks
+M7 reserve                  exactly a third, 31 periods   960 of 2,860 tracks, 19 periods
+                                                          and an east-end band (13.4)
+Bumps                       6 columns by 4 rows           4 columns by 6 rows
+M5 pairs over the cells     10.8 um apart                 5.4 um apart (13.5)
+Spare cells                 none                          48 clusters, 528 cells (13.6)
+Port buffers                reset ports' kept by name     every data port's kept
+==========================  ============================  ================================
+
+13.2 Outline
+~~~~~~~~~~~~
+
+The die is the slot. The core keeps the 1.0 margin of 2.16 um, so it is
+178.740 um wide and 293.220 um tall, and the starting utilization over macros
+and cells is 45.3%, within the 46% target of section 7.1.
+
+===============================================  ====================
+Item                                             Value
+===============================================  ====================
+Die                                              183.060 x 297.600 um
+Core                                             178.740 x 293.220 um
+Synthesized standard-cell area                   5,877 um2
+Macros                                           17,882 um2
+Starting utilization, (17,882 + 5,877) / 52,410  45.3%
+===============================================  ====================
+
+13.3 Floorplan
+~~~~~~~~~~~~~~
+
+The core is 178.7 um wide, so the six 256x256 macros no longer fit in one
+row. Two rows would send one row's buses over the other: the window pair
+under a dictionary pair carries its own 1,046 signals and the dictionary's
+over an 85 um column. The macros therefore stand in two columns of three,
+one at the west edge of the core mirrored (MY) and one at the east edge as
+drawn (R0), so that every pin edge faces the central logic band and no bus
+crosses another macro. The slots are 88.56 um apart from the top of the core
+(y = 209.52, 120.96 and 32.40 um), and the band between the columns' halos
+runs from x = 37.41 to 145.64 um.
+
+Line n of the window lies in bank n mod 4 and line k of the dictionary in
+bank k mod 2, and every copy reads two adjacent lines. The banks are
+therefore split by parity, so that each read of two lines takes one macro
+from each column and the copy rotator's two inputs arrive from both sides.
+The dictionary banks take the north slots, because they are read only by
+dictionary copies and written only by the loader, which has a whole cycle.
+The four window banks, read twice and written once a cycle, take the middle
+and south slots, nearest the literal path and the output slice.
+
+=========  ========================  ========================
+Slot       West column (MY)          East column (R0)
+=========  ========================  ========================
+North      dictionary bank 0         dictionary bank 1
+Middle     window bank 0             window bank 1
+South      window bank 2             window bank 3
+=========  ========================  ========================
+
+The four literal banks stand in one row in the band's south-west corner,
+from bank 0 at x = 37.584 um to bank 3 at x = 94.608 um, each facing east
+(MY) toward the literal aligner. Two by two, as in 1.0, they would stand in
+front of the lower half of window bank 2's pin edge, which carries its read
+data, and those 256 wires would have to cross the banks' densely strapped
+M6. A bank's own grid reaches the core's only through the M7 pair of the
+free stretch above it, so the banks stand 19.008 um apart, two band periods
+rounded down to a 0.432 um grid, which holds both the sites and the M5
+tracks. Each bank then lies under one pair, and the channels between them
+are 10.6 um wide. Global placement puts no logic in the strip under
+the west column, west of the literal banks, where every wire would have to
+cross the banks. The placement bands of section 7.2 become 25 um strips
+along each macro's pin edge.
+
+This floorplan was compared with the two-row plan at placement and global
+route, and the choice is recorded in run 033. Both met setup after the tree
+by over 40 ps, but the two-row plan overflowed 50 tracks at the 1.0 reserve
+of 10% on M4 to M7, while this one routes without overflow at 10% and 12%
+and overflows by one track from 14% (1.0 overflows from 12%, run 028).
+
+13.4 Pins and M7 reserve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edges are those of the 1.0 block. West and east pins stand on M6 over
+the macro columns, which block M1 to M4 only, and on M4 below them. The
+table gives where each group stands.
+
+=====  ===============================  =====  =====  =========================
+Edge   Ports                            Pins   Layer  Stretch (um)
+=====  ===============================  =====  =====  =========================
+West   ``lit_*``                        265    M6     y = 36.76 to 106.76
+West   ``seq_*``                        76     M6     y = 107.76 to 147.76
+East   ``m_axis_*``, every other one    146    M4     y = 2.16 to 30.40
+East   ``m_axis_*``, the rest           146    M6     y = 2.16 to 122.16
+South  ``dict_*``                       259    M5     x = 5.49 to 82.38
+South  ``clk``, ``rst_n``               2      M5     x = 89.70 to 93.36
+South  ``apb_*``                        83     M5     x = 98.85 to 128.14
+South  test access and scan control     7      M5     x = 131.80 to 139.13
+South  ``scan_in``, ``scan_out``        32     M5     x = 142.79 to 177.57
+=====  ===============================  =====  =====  =========================
+
+The slot holds 2,860 M7 tracks at 64 nm, from x = 0.016 um, which is 19
+whole periods of 150 tracks and 10 tracks more. Each whole period reserves
+its middle 50 tracks, as in 1.0 (a band of 3.168 um every 9.6 um, from
+3.200 um into the period). The 10 tracks past the last whole period are
+reserved as a band of their own, from x = 182.400 to 183.008 um, since they
+hold no room for a strap pair. The reserve is 960 of 2,860 tracks, or 33.57%,
+at least a third, and the floorplan check requires at least one third with
+every other band on the 1.0 period and phase.
+
+13.5 Power grid
+~~~~~~~~~~~~~~~
+
+The chip's bump array continues over the slot: the first bump centre lies
+25 um from the slot's left and bottom edges, and the bumps stand every 50 um,
+in four columns (x = 25 to 175 um) and six rows (y = 25 to 275 um), 24 bumps
+with VDD where i + j is even. The straps are those of section 8.2, derived
+from the bump pitch and first bump alone, so M9 and M8 carry a pair under
+every bump column and row. The feed points are the bump pads on those straps,
+in the derivative's own committed file, which ``make portrait-bumps-check``
+compares with the grid.
+
+The rails took 4.6 mV of their 5.0 mV share at peak on the 1.0 grid
+(run 013), and the band's current density is about that of the 1.0 block,
+so the M5 pairs over the cells stand 5.4 um apart, as in the grade, which
+halves each rail's run to a stack. The measured drop by level is in SEQX
+Static Drop Report, section 7.
+
+13.6 Spare cells
+~~~~~~~~~~~~~~~~
+
+About 1% of the placed standard cells are spares, in 48 clusters on a grid of
+12 rows and 4 columns over the logic band. The grid stands 6 um inside the
+band, north of the literal banks (x = 37.41 to 145.64 um, y = 37.76 to
+295.38 um), so no cluster stands in a pin channel or beside a macro with no
+logic near. A cluster is one row of cells 4.5 um long, placed before the scan
+chains are stitched and the tree is built, and moved east past a tap where
+one is in the way. Each cluster holds the cells below.
+
+========  ========================  ===========  ==========
+Kind      Cell                      Per cluster  In all
+========  ========================  ===========  ==========
+flop      ``SDFHx1_ASAP7_75t_L``    1            48
+inv       ``INVx2_ASAP7_75t_L``     2            96
+buf       ``BUFx2_ASAP7_75t_L``     1            48
+nand2     ``NAND2x1_ASAP7_75t_L``   2            96
+nor2      ``NOR2x1_ASAP7_75t_L``    1            48
+ao21      ``AO21x1_ASAP7_75t_L``    1            48
+oa21      ``OA21x2_ASAP7_75t_L``    1            48
+xor2      ``XOR2x1_ASAP7_75t_L``    1            48
+tie       ``TIELOx1_ASAP7_75t_L``   1            48
+========  ========================  ===========  ==========
+
+Instance names are ``spare_r<row>_c<column>_<kind><index>``. The cluster's
+tie cell drives the net ``spare_r<row>_c<column>_tie``, which reaches every
+input of its gates and the D pin of its flop, and the gates' outputs are
+open. The gates and tie cells are fixed and dont_touch, so repair neither
+sizes, moves nor connects them. A dont_touch instance's pins cannot be
+connected, so the spare flops are left free: each takes the core clock and
+``scan_en``, the stitcher puts it on a chain, the tree drives it, and repair
+may size it or fix a hold path into it. A later change that uses a spare
+flop then alters metal alone and leaves the tree and chains as they are.
+``make spare-check`` counts the spares by kind and cluster on the final
+layout and fails when a cluster is missing, a gate or tie cell was sized,
+moved or connected, or a flop lost its tie, clock, enable or chain.
+
+13.7 Integration
+~~~~~~~~~~~~~~~~
+
+For the chip, the derivative differs from the 1.0 block in its outline, every
+pin's place, the phase of the bump array over it, the M7 bands and the spare
+cells. The ports and their timing are those of the 1.0 block. SEQX
+Integration Notes, section 12, gives what the chip top needs.

@@ -26,3 +26,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 030,6d26fc9,DRC of the grade on draws 1 to 4 (layout of run 029),,,,,0,,,four draws of 114 windows each pass with no judged marker; V5.M6.AUX.2 and M5.S.5 up with the denser M5 pairs (run 030)
 031,8e726de,mutant draws of seeds 0 to 2 on the grade copy,,,,,,,,seeds 0 1 2: 30 28 29 of 30 and 18 20 20 of 20 with both benches; 28 28 29 and 18 20 20 with the locked bench alone; new survivors V10 (caught by the bank bench) V11 V12 (run 031)
 032,52af0f0,release 1.2 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 and seqx_1g2),+47.7,0,+9.1,0,0,25955,53906,release 1.2: all three configurations pass the release bars and the record; own checks and hand-off views of all three pass; layouts equal to runs 015 024 and 029 (run 032)
+033,2c618de,5_cts and global route (column and two-row plans),+41.9 / +55.8,0,+10.0 / +8.3,0 / 50 at 10%,,25397 / 25589,,portrait floorplans compared: columns route to 12% with no overflow and overflow 1 track from 14%; two rows overflow 50 tracks at 10% over window pair 1 and beside the dictionary pair; columns chosen (run 033)
+034,2c618de,closure of the portrait derivative (floorplan to final),+49.9,0,+10.1,0,0,25520,49070,literal pins north of the banks; port buffers kept; banks in one row on a 0.432 um grid 19.008 um apart under M7 pairs; no logic west of them; drop 101 mV on VSS before the last step (run 034)
+035,2c618de,sign-off of the portrait derivative seqx_portrait (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports; power 59.44 mW; drop 0.96% at peak (1.19% at 1.25x); rails 1.89/2.38 mV; SLVT 4.38%; 528 spares (1.08%); own checks and equivalence pass (run 035)
