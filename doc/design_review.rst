@@ -363,11 +363,11 @@ P1    With the dictionary pair in a row   serious    The macros stand in two col
       a band a third narrower.                       the 1.0 reserves and none below     033 and 034)            over window pair 1 and
                                                      12% on M4 to M7.                                            beside the dictionary
                                                                                                                  pair
-P2    A third of the slot's 2,861 M7      moderate   At least a third is reserved on     ``make                  fixed, 960 of 2,860
-      tracks is not a whole number, and              the 1.0 period and phase, with the  portrait-check-faults`` tracks (33.57%); the
-      the 1.0 floorplan script and check             leftover tracks of the last         and the floorplan       check failed with band 9
-      want whole periods and exactly a               partial period in an east-end band  check; the views check  removed (910 tracks),
-      third.                                         (specification 13.4); the check     of the hand-off LEF     with a band shifted and
+P2    A third of the slot's 2,861 M7      moderate   At least a third is reserved on     the floorplan check on  fixed, 960 of 2,860
+      tracks is not a whole number, and              the 1.0 period and phase, with the  the layout and on its   tracks (33.57%); the
+      the 1.0 floorplan script and check             leftover tracks of the last         faulty copies; the      check failed with band 9
+      want whole periods and exactly a               partial period in an east-end band  views check of the      removed (910 tracks),
+      third.                                         (specification 13.4); the check     hand-off LEF            with a band shifted and
                                                      requires at least a third; the                              with the east band
                                                      LEF and views check take the                                removed
                                                      extra band.
