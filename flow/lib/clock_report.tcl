@@ -77,7 +77,27 @@ if {[catch {
     lappend failures "no instance of $macro_masters"
   }
 
+  # Register clock pins behind a clock gate, through the tree's buffers and
+  # inverters below each gate
+  set gated [dict create]
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    set pending [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $pending] > 0} {
+      set pin [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+          set pending [concat $pending [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          dict set gated [get_full_name $load] 1
+        }
+      }
+    }
+  }
+
   set lines {}
+  set shares {}
   foreach ::clock [input CLOCK_REPORT_CLOCKS] {
     if {[llength [get_clocks -quiet $::clock]] == 0} {
       lappend failures "$::clock: no such clock"
@@ -88,9 +108,13 @@ if {[catch {
     set macros {}
     set missing 0
     set seen {}
+    set behind_gates 0
     foreach pin [all_registers -clock $::clock -clock_pins] {
       set name [get_full_name $pin]
       dict set seen $name 1
+      if {[dict exists $gated $name]} {
+        incr behind_gates
+      }
       set delay [insertion_delay $pin]
       if {$delay eq ""} {
         incr missing
@@ -128,12 +152,20 @@ if {[catch {
     if {[llength $macros] > 0} {
       lappend lines [spread macros $macros]
     }
+    if {[llength $registers] > 0} {
+      lappend shares [format "%-10s %d of %d register clock pins behind clock gates (%.1f%%)" $::clock \
+        $behind_gates [llength $registers] [expr {100.0 * $behind_gates / [llength $registers]}]]
+    }
   }
 
   puts ""
   puts [format "%-10s %-10s %6s %10s %10s %10s" Clock Sinks Pins "Min (ps)" "Max (ps)" "Skew (ps)"]
   foreach line $lines {
     puts $line
+  }
+  puts ""
+  foreach share $shares {
+    puts $share
   }
   puts ""
   if {[llength $lines] == 0} {
