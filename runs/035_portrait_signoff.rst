@@ -16,7 +16,8 @@ with them in. The project's own checks then ran on the same layout with
 ``make portrait-own-checks`` and all passed: the SLVT share, the floorplan
 and scan targets, the spare check, scan shift through every chain at
 100 MHz, four-state reset and BIST on the final netlist, the clock report
-and the drop at 1.25 times. ``make portrait-equiv`` proved the final netlist,
+and the drop at 1.25 times. The clock report's share of register clock pins
+behind clock gates was added at commit ae63d3d and run on the same layout. ``make portrait-equiv`` proved the final netlist,
 spares in, equal to the derivative's RTL with ``scan_en`` held at 0.
 
 An earlier whole run on the layout of commit a24d063 failed only the drop
@@ -51,6 +52,9 @@ Clock insertion at the registers, skew     245 to 286 ps, 41.4 ps  285.1 to 312.
 (project's report, SS)                                             26.9 ps
 Macros' clock arrival (project's report)   within the registers'   290.6 to 301.7 ps
                                            spread
+Register clock pins behind clock gates     80.5%, 7,640 of 9,494   7,640 of 9,528, 80.2%
+                                           in release 1.0 (run
+                                           013)
 Clock skew and port skew (sign-off)        41.2 ps, 15.0 ps        28.9 ps, 19.6 ps
 Power at peak                              60.66 mW                59.44 mW
 Macros, clock, registers, logic            39.20, 3.01, 7.55,      39.47, 3.03, 7.91,
