@@ -29,3 +29,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 033,2c618de,5_cts and global route (column and two-row plans),+41.9 / +55.8,0,+10.0 / +8.3,0 / 50 at 10%,,25397 / 25589,,portrait floorplans compared: columns route to 12% with no overflow and overflow 1 track from 14%; two rows overflow 50 tracks at 10% over window pair 1 and beside the dictionary pair; columns chosen (run 033)
 034,2c618de,closure of the portrait derivative (floorplan to final),+49.9,0,+10.1,0,0,25520,49070,literal pins north of the banks; port buffers kept; banks in one row on a 0.432 um grid 19.008 um apart under M7 pairs; no logic west of them; drop 101 mV on VSS before the last step (run 034)
 035,2c618de,sign-off of the portrait derivative seqx_portrait (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports; power 59.44 mW; drop 0.96% at peak (1.19% at 1.25x); rails 1.89/2.38 mV; SLVT 4.38%; 528 spares (1.08%); own checks and equivalence pass (run 035)
+036,2c618de,DRC of the portrait derivative on draws 1 to 4 (layout of run 035),,,,,0,,,four draws of 114 windows each pass with no judged marker (run 036)
