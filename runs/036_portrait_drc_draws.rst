@@ -38,9 +38,10 @@ Judged markers            0         0         0         0         0
 Windows judged          114       114       114       114       114
 =================  ========  ========  ========  ========  ========
 
-The classes are those of the grade's draws (run 030), and the V5.M6 and
-M5.S.5 counts lie near the grade's, whose M5 pairs stand at the same 5.4 um
-pitch. The router's own check after the repair stage found no fault (run
+The classes are those of the grade's draws (run 030). The V5.M6.AUX.2 and
+M5.S.5 counts lie 10 to 40% above the grade's, whose M5 pairs stand at the
+same 5.4 um pitch; the cause was not looked into, since the command does not
+judge these classes. The router's own check after the repair stage found no fault (run
 034).
 
 3. Not checked
