@@ -460,3 +460,6 @@ The hand-off rests on the points below.
   the kit's cell models and the project's macro models.
 * ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked
   with the flow's deck (README, section 3).
+* The derivative's spare cells were placed, stitched, clocked and checked,
+  but no trial change was made with them, so their reach for a metal-only
+  fix rests on their places alone.
