@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 036: DRC of the portrait derivative, draws 1-4
-=================================================
+==================================================
 
 1. Run
 ======

@@ -30,3 +30,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 034,2c618de,closure of the portrait derivative (floorplan to final),+49.9,0,+10.1,0,0,25520,49070,literal pins north of the banks; port buffers kept; banks in one row on a 0.432 um grid 19.008 um apart under M7 pairs; no logic west of them; drop 101 mV on VSS before the last step (run 034)
 035,2c618de,sign-off of the portrait derivative seqx_portrait (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports; power 59.44 mW; drop 0.96% at peak (1.19% at 1.25x); rails 1.89/2.38 mV; SLVT 4.38%; 528 spares (1.08%); own checks and equivalence pass (run 035)
 036,2c618de,DRC of the portrait derivative on draws 1 to 4 (layout of run 035),,,,,0,,,four draws of 114 windows each pass with no judged marker (run 036)
+037,ae63d3d,release 1.3 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 seqx_1g2 and seqx_portrait),+86.7,0,+9.9,0,0,25520,49070,release 1.3: all four configurations pass the release bars and the record; own checks equivalence of the derivative and hand-off views of all four pass; layouts equal to runs 015 024 029 and 035 (run 037)
