@@ -772,6 +772,104 @@ portrait-signoff-release:
 	$(SIGNOFF) run $(PORTRAIT_CONFIG) --release
 
 # =============================================================================
+# ECO 2 on the derivative: BIST stop
+# =============================================================================
+
+# A metal-only change of the derivative's routed database with its spare
+# gates. The patches of eco/eco2/ go on top of ECO 1's in a copy of rtl/ and
+# tb/, the copy is synthesized as the equivalence reference, and
+# flow/seqx_portrait/eco2.tcl edits the derivative's final database. The
+# derivative's own files stay as they are.
+ECO2             := eco2
+ECO2_DIR         := build/$(PORTRAIT)_$(ECO2)
+ECO2_SOURCE      := $(ECO2_DIR)/source
+ECO2_PATCHES     := $(PORTRAIT_PATCHES) $(sort $(wildcard eco/$(ECO2)/*.patch))
+ECO2_CONFIG      := signoff/$(PORTRAIT)_$(ECO2).toml
+ECO2_NAME        := $(PORTRAIT)-$(ECO2)
+ECO2_START       := $(PORTRAIT_DIR)/layout/6_final.odb
+
+# The test patches alone on the released function, to show the fault
+ECO2_BEFORE      := $(ECO2_DIR)_before
+ECO2_TESTS       := $(sort $(wildcard eco/$(ECO2)/*_test.patch))
+
+# Settings of the recursive calls that build and check the ECO
+ECO2_VARS         = BUILD_DIR=$(ECO2_DIR) SIGNOFF_CONFIG='$(ECO2_CONFIG)' LIMITS_FILE=signoff/$(PORTRAIT).limits.toml \
+                    RTL_FILES='$$(sort $$(wildcard $(ECO2_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(ECO2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(ECO2_SOURCE)/tb \
+                    FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
+                    ECO_START=$(abspath $(ECO2_START)) ECO_SOURCE=$(ECO2_SOURCE) ECO_SCRIPT=$(ECO2) \
+                    ECO_INPUTS=flow/lib/logic_eco.tcl \
+                    IR_RUN=$(SIGNOFF_OUT)/$(ECO2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(ECO2_NAME) \
+                    IR_TABLES_DIR=doc/ir_report/$(PORTRAIT)_$(ECO2) IR_IMAGE_PREFIX=$(PORTRAIT)_$(ECO2)_
+
+.PHONY: portrait-eco2-source
+portrait-eco2-source:
+	@$(call source_copy,$(ECO2_SOURCE),$(ECO2_PATCHES),$(PORTRAIT_DESIGN))
+
+# The derivative, then the ECO's edit of its final database, finish and views
+.PHONY: portrait-eco2
+portrait-eco2: portrait portrait-eco2-source
+	$(MAKE) --no-print-directory gds $(ECO2_VARS)
+
+.PHONY: portrait-eco2-bench
+portrait-eco2-bench: portrait-eco2-source
+	$(MAKE) --no-print-directory bench $(ECO2_VARS)
+
+.PHONY: portrait-eco2-function
+portrait-eco2-function: portrait-eco2-source
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO2_NAME)-function
+
+# The final netlist of the ECO against the patched RTL
+.PHONY: portrait-eco2-equiv
+portrait-eco2-equiv: portrait-eco2
+	$(MAKE) --no-print-directory equiv $(ECO2_VARS) PLACED_NETLIST=$(ECO2_DIR)/layout/6_final.v
+
+# The floorplan and spare checks read the final layout, since the ECO has no
+# placement stage of its own; the spares' places at insertion are the
+# derivative's.
+.PHONY: portrait-eco2-floorplan-check portrait-eco2-spare-check
+portrait-eco2-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(ECO2_DIR)/layout/6_final.def --settings $(PORTRAIT_FLOW_DIR)/settings.tcl
+
+portrait-eco2-spare-check:
+	$(PYTHON) scripts/check_spares.py $(ECO2_DIR)/layout/6_final.def --reference $(PORTRAIT_DIR)/layout/3_scan.def \
+	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl --allow-used
+
+ECO2_OWN_CHECKS  := slvt-share portrait-eco2-floorplan-check portrait-eco2-spare-check portrait-eco2-masks \
+                    scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: portrait-eco2-own-checks
+portrait-eco2-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO2_VARS) OWN_CHECKS="$(ECO2_OWN_CHECKS)" \
+	    RESET_NETLIST=$(ECO2_DIR)/layout/6_final.v
+
+# Layer by layer, the ECO's GDS against the derivative's: only metal and via
+# layers may change.
+.PHONY: portrait-eco2-masks
+portrait-eco2-masks:
+	$(PYTHON) scripts/gds_layers.py $(PORTRAIT_DIR)/layout/6_final.gds $(ECO2_DIR)/layout/6_final.gds \
+	    --metal-only --report $(ECO2_DIR)/masks.rst
+
+.PHONY: portrait-eco2-signoff
+portrait-eco2-signoff: portrait-eco2 portrait-bumps-check power-views
+	status=0; $(SIGNOFF) run $(ECO2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-eco2-own-checks || status=1; \
+	exit $$status
+
+.PHONY: portrait-eco2-signoff-release
+portrait-eco2-signoff-release:
+	$(SIGNOFF) run $(ECO2_CONFIG) --release
+
+.PHONY: portrait-eco2-handoff
+portrait-eco2-handoff: portrait-eco2
+	$(MAKE) --no-print-directory handoff $(ECO2_VARS)
+
+# The ECO's drop tables and maps from its whole sign-off run
+.PHONY: portrait-eco2-ir-maps
+portrait-eco2-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(ECO2_VARS)
+
+# =============================================================================
 # Release
 # =============================================================================
 

@@ -76,10 +76,11 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl
 ifdef ECO_START
 # An ECO edits the frozen final database, routes what changed and repairs
 # what the edit left.
+ECO_SCRIPT       ?= eco1
+ECO_INPUTS       ?= flow/lib/logic_eco.tcl scripts/eco_logic.py
 export ECO_START ECO_SOURCE
-$(LAYOUT_DIR)/6_eco.odb: $(ECO_START) $(FLOW_DIR)/eco1.tcl flow/lib/logic_eco.tcl scripts/eco_logic.py \
-                         $(ECO_SOURCE)/inputs.sha
-	$(call run_stage,eco1,6_eco)
+$(LAYOUT_DIR)/6_eco.odb: $(ECO_START) $(FLOW_DIR)/$(ECO_SCRIPT).tcl $(ECO_INPUTS) $(ECO_SOURCE)/inputs.sha
+	$(call run_stage,$(ECO_SCRIPT),6_eco)
 else
 # Repair on extracted parasitics, then legalize and route what changed
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_route.odb $(FLOW_DIR)/eco.tcl
