@@ -524,8 +524,9 @@ eco-handoff: eco
 # A new layout of release 1.1's function, the 1.0 RTL with the patches of
 # ECO 1, at a core clock of 833 ps, in the 1.0 outline, pins and bump array.
 # Changes that timing needs are further patches in grade/seqx_1g2/, applied
-# after ECO 1's to the grade's own copy. The grade has its own constraints
-# and layout settings and stages; the 1.0 files stay as they are.
+# after ECO 1's to the grade's own copy. The grade has its own constraints,
+# layout settings and floorplan, and reads the other stages from the flow
+# library as 1.0 does; the 1.0 files stay as they are.
 GRADE            := $(DESIGN)_1g2
 GRADE_DIR        := build/$(GRADE)
 GRADE_SOURCE     := $(GRADE_DIR)/source

@@ -1354,8 +1354,9 @@ gone (39,952 synthesized cells, as in ECO 1's reference). Ports, modes,
 constraints, budgets and cycle behaviour are those of the 1.0 block, and the
 locked testbench runs on it unchanged. It is also the first layout of the
 block with spare cells, so that a later functional change can be made in
-metal alone. The 1.0 sources, flow and constraints are untouched, and the
-derivative's layout lives in ``flow/seqx_portrait/``.
+metal alone. The 1.0 sources, flow and constraints are untouched. The
+derivative's settings, floorplan, grid, scan and placement scripts live in
+``flow/seqx_portrait/``, and its other stages are the flow library's.
 
 13.1 Changes against the 1.0 GHz block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,10 +9,13 @@ LAYOUT_DIR       ?= build/seqx/layout
 SYNTH_NETLIST    ?= build/seqx/synth/seqx.v
 FLOW_SDC         ?= constraints/flow.sdc
 PYTHON           ?= python3
-export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC
+export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC FLOW_DIR
 
 FLOW_DIR         ?= flow/seqx
-FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(wildcard flow/lib/*.tcl)
+# The library's stage scripts are prerequisites of their own stages only.
+FLOW_STAGES      := floorplan pdn scan place cts route eco finish views
+FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl \
+                    $(filter-out $(FLOW_STAGES:%=flow/lib/%.tcl),$(wildcard flow/lib/*.tcl))
 IMAGE_DIR        := doc/images
 IMAGE_PREFIX     ?=
 GRID_IMAGE_HIDE  ?= M1,M2,M3,M4,M5,M6
@@ -24,9 +27,13 @@ CELL_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+# $(call stage_script,SCRIPT): the configuration's own script, else the
+# library's, which finds the configuration's setup through FLOW_DIR
+stage_script      = $(firstword $(wildcard $(FLOW_DIR)/$(1).tcl) flow/lib/$(1).tcl)
+
 # $(call run_stage,SCRIPT,STAGE): one stage in its own session, log beside it
 run_stage         = mkdir -p $(LAYOUT_DIR) && \
-                    $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+                    $(PNR) $(PNR_FLAGS) $(call stage_script,$(1)) > $(LAYOUT_DIR)/$(2).log 2>&1 \
                     || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
 
 # =============================================================================
@@ -47,46 +54,46 @@ views:     $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).lib)
 
 ifdef FLOORPLAN_REFERENCE
 # A speed grade takes the outline, pins and macro places of the 1.0 floorplan.
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) \
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(call stage_script,floorplan) $(FLOW_COMMON) \
                                $(FLOORPLAN_REFERENCE) scripts/floorplan_reference.py
 	mkdir -p $(LAYOUT_DIR)
 	$(PYTHON) scripts/floorplan_reference.py $(FLOORPLAN_REFERENCE) --macro fakeram7_256x256 --macro fakeregfile_128x64 \
 	    > $(LAYOUT_DIR)/reference_floorplan.tcl
 	$(call run_stage,floorplan,1_floorplan)
 else
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(call stage_script,floorplan) $(FLOW_COMMON)
 	$(call run_stage,floorplan,1_floorplan)
 endif
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stage_script,pdn)
 	$(call run_stage,pdn,2_pdn)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(FLOW_DIR)/scan.tcl
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stage_script,scan)
 	$(call run_stage,scan,3_scan)
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(FLOW_DIR)/place.tcl
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stage_script,place)
 	$(call run_stage,place,4_place)
 
-$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(call stage_script,cts)
 	$(call run_stage,cts,5_cts)
 
-$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(call stage_script,route)
 	$(call run_stage,route,6_route)
 
 ifdef ECO_START
 # An ECO edits the frozen final database, routes what changed and repairs
 # what the edit left.
 export ECO_START ECO_SOURCE
-$(LAYOUT_DIR)/6_eco.odb: $(ECO_START) $(FLOW_DIR)/eco1.tcl flow/lib/logic_eco.tcl scripts/eco_logic.py \
+$(LAYOUT_DIR)/6_eco.odb: $(ECO_START) $(call stage_script,eco1) flow/lib/logic_eco.tcl scripts/eco_logic.py \
                          $(ECO_SOURCE)/inputs.sha
 	$(call run_stage,eco1,6_eco)
 else
 # Repair on extracted parasitics, then legalize and route what changed
-$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_route.odb $(FLOW_DIR)/eco.tcl
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_route.odb $(call stage_script,eco)
 	$(call run_stage,eco,6_eco)
 endif
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(FLOW_DIR)/finish.tcl
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(call stage_script,finish)
 	$(call run_stage,finish,6_final)
 
 # Macros have no GDS in the kit and stay as their LEF views.
@@ -97,7 +104,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/lib/gds_merge.py
 	    || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 	tail -1 $(LAYOUT_DIR)/6_final_gds.log
 
-$(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl
+$(LAYOUT_DIR)/6_final_%.lib: $(LAYOUT_DIR)/6_final.odb $(call stage_script,views)
 	export VIEW_CORNER=$* && $(call run_stage,views,6_final_$*)
 
 # =============================================================================
@@ -154,11 +161,11 @@ $(HANDOFF_DIR)/seqx_%.sdc: $(LAYOUT_DIR)/6_final.odb $(MODE_SDC_DIR)/%.sdc scrip
 # a session and a folder of its own, since the view script writes its
 # filtered constraints beside the layout that it reads.
 define mode_view
-$(HANDOFF_DIR)/seqx_$(1)_$(2).lib: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODE_SDC_DIR)/$(1).sdc
+$(HANDOFF_DIR)/seqx_$(1)_$(2).lib: $(LAYOUT_DIR)/6_final.odb $(call stage_script,views) $(MODE_SDC_DIR)/$(1).sdc
 	rm -rf $(HANDOFF_DIR)/views/$(1)_$(2) && mkdir -p $(HANDOFF_DIR)/views/$(1)_$(2)
 	ln -s $$(realpath $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef) $(HANDOFF_DIR)/views/$(1)_$(2)/
 	VIEW_CORNER=$(2) FLOW_SDC=$(MODE_SDC_DIR)/$(1).sdc LAYOUT_DIR=$(HANDOFF_DIR)/views/$(1)_$(2) \
-	    $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/views.tcl > $(HANDOFF_DIR)/views/$(1)_$(2)/views.log 2>&1 \
+	    $(PNR) $(PNR_FLAGS) $(call stage_script,views) > $(HANDOFF_DIR)/views/$(1)_$(2)/views.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/views/$(1)_$(2)/views.log; exit 1; }
 	cp $(HANDOFF_DIR)/views/$(1)_$(2)/6_final_$(2).lib $$@
 endef

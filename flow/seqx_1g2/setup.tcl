@@ -4,7 +4,7 @@
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/seqx_1g2/settings.tcl
-# The clock report in lib/ is a script of its own, run by the checks.
-foreach library {checks eco pins reports scan stage} {
+# The stage scripts and the clock report in lib/ are scripts of their own.
+foreach library {checks timing_eco pins reports scan_chains stage} {
   source $flow_dir/lib/$library.tcl
 }

@@ -8,8 +8,8 @@ source $flow_dir/seqx_portrait/settings.tcl
 if {[info exists ::env(MACRO_PLAN)]} {
   set macro_plan $::env(MACRO_PLAN)
 }
-# The clock report in lib/ is a script of its own, run by the checks.
-foreach library {checks eco pins reports scan stage} {
+# The stage scripts and the clock report in lib/ are scripts of their own.
+foreach library {checks timing_eco pins reports scan_chains stage} {
   source $flow_dir/lib/$library.tcl
 }
 source $flow_dir/seqx_portrait/spares.tcl

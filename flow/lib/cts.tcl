@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# cts.tcl : seqx_1g2 clock tree and timing repair
+# cts.tcl : clock tree and timing repair
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 4_place
 
 set_dont_use $dont_use_cells

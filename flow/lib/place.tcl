@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# place.tcl : seqx_1g2 placement, scan stitching and repair
+# place.tcl : placement, scan stitching and repair
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 3_scan
 
 set_dont_use $dont_use_cells

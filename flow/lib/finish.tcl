@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# finish.tcl : seqx_portrait extraction, final database, netlist, SPEF and SDC
+# finish.tcl : extraction, final database, netlist, SPEF and SDC
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 6_eco 1
 
 # -----------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# pdn.tcl : seqx power grid from the bump array
+# pdn.tcl : power grid from the bump array
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 1_floorplan
 
 set block [ord::get_db_block]

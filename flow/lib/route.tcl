@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# route.tcl : seqx global and detailed routing
+# route.tcl : global and detailed routing
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 5_cts 1
 
 set_dont_use $dont_use_cells

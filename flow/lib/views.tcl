@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# views.tcl : seqx timing model of one corner
+# views.tcl : timing model of one corner
 # -----------------------------------------------------------------------------
 
 # Each corner is written in a session of its own with only its libraries,
 # since a session holding both gives the fast view the slow clock-to-output.
-source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/setup.tcl
 set corners [list $::env(VIEW_CORNER)]
 
 # The driving cell of the constraints is left out, or the clock port's
