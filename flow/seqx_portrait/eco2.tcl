@@ -127,7 +127,7 @@ proc use_spare {name pins} {
     eco_touch $net
   }
   $inst setDoNotTouch 1
-  puts "eco2: $name ([[$inst getMaster] getName]) at [join [$inst getLocation] {, }] uses [llength $pins] pins"
+  puts "eco2: $name ([[$inst getMaster] getName]) at [join [$inst getLocation] {, }] takes [expr {[llength $pins] / 2}] nets"
 }
 
 lassign [$stop_flop getLocation] stop_x stop_y
