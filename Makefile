@@ -733,6 +733,19 @@ portrait-check-faults: portrait-place
 	$(PYTHON) tests/views/extra_band_cases.py $(PORTRAIT_DIR)/layout/4_place.def --band-period $(M7_BAND_PERIOD) \
 	    --band $(M7_BAND) --extra-band $(PORTRAIT_EXTRA_BAND)
 
+# The spare check with spares in use accepted, on the same faulty copies and
+# on spares wired into the logic, moved, sized or missing
+.PHONY: portrait-spare-used-faults
+portrait-spare-used-faults: portrait-place
+	$(PYTHON) tests/spares/spare_cases.py $(PORTRAIT_DIR)/layout/3_scan.def --final $(PORTRAIT_DIR)/layout/4_place.def \
+	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl --allow-used
+
+# The metal-only layer comparison on faulty copies of the derivative's GDS:
+# a cell moved or swapped, a base shape added, and an M3 wire with a V2 via
+.PHONY: portrait-mask-faults
+portrait-mask-faults: portrait-gds
+	$(PYTHON) tests/masks/mask_cases.py $(PORTRAIT_DIR)/layout/6_final.gds
+
 # Project checks of the derivative's final layout
 PORTRAIT_OWN_CHECKS := slvt-share floorplan-check spare-check scan-shift reset-x bist-gate clock-report ir-report
 

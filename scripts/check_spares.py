@@ -17,6 +17,7 @@ PLACE = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
 NOT_CELLS = ("fake", "TAPCELL", "FILLER", "DECAP")
 THROUGH = {"BUF": "A", "HB": "A", "INV": "A", "CKINV": "A", "ICG": "CLK"}
 SCAN_ENABLE_PORT = "scan_en"
+SCAN_OUT_PORT = "scan_out"
 
 
 class ParseError(Exception):
@@ -60,6 +61,10 @@ def read_def(path):
             raise ParseError(f"{path}: unread component '{block.strip()[:60]}'")
         status, x, y, orient = place.groups() if place else ("UNPLACED", 0, 0, "N")
         components[words[0]] = (words[1], status, int(x), int(y), ORIENT.get(orient, orient))
+    ports = {}
+    for block in statements(text, "PINS"):
+        direction = re.search(r"\+ DIRECTION (\w+)", block)
+        ports[block.split()[0]] = direction.group(1) if direction else None
     nets = {}
     pin_net = {}
     for block in statements(text, "NETS"):
@@ -68,7 +73,7 @@ def read_def(path):
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
         for connection in nets[name]:
             pin_net[connection] = name
-    return components, nets, pin_net
+    return components, nets, pin_net, ports
 
 
 def read_cluster(settings):
@@ -82,17 +87,37 @@ def read_cluster(settings):
 # Checks
 # -----------------------------------------------------------------------------
 
-def check(final, reference, directions, settings):
-    components, nets, pin_net = final
+def check(final, reference, directions, settings, allow_used=False):
+    components, nets, pin_net, ports = final
     reference_components = reference[0]
     cluster = read_cluster(settings)
     rows, columns = int(settings["spare_rows"]), int(settings["spare_columns"])
     clock_port = settings.get("scan_core_clock", "clk")
     kinds = {kind: (master, count) for kind, master, count in cluster}
     faults = []
+    used = []
 
     def others(net, instance):
         return [c for c in nets.get(net, []) if c[0] != instance]
+
+    def drivers(net, instance):
+        return [f"{i} {p}" for i, p in others(net, instance) if
+                (ports.get(p) == "INPUT" if i == "PIN" else directions.get(components.get(i, ("",))[0], {}).get(p) == "OUTPUT")]
+
+    # Loads of a flop output past the scan path and its hold buffers
+    def functional_loads(net, instance, depth=0):
+        loads = []
+        for load, pin in others(net, instance):
+            if pin == "SI" or load == "PIN" and pin.startswith(SCAN_OUT_PORT):
+                continue
+            master = components.get(load, ("",))[0]
+            through = next((p for prefix, p in THROUGH.items() if master.startswith(prefix)), None)
+            output = next((p for p, way in directions.get(master, {}).items() if way == "OUTPUT"), None)
+            if through == pin and output and depth < 64:
+                loads += functional_loads(pin_net.get((load, output)), load, depth + 1)
+            else:
+                loads.append(f"{load} {pin}")
+        return loads
 
     def port_of(net):
         for _ in range(64):
@@ -154,8 +179,13 @@ def check(final, reference, directions, settings):
                 if master.startswith("SDF") or kinds[kind][0].startswith("SDF"):
                     if not master.startswith("SDFH"):
                         faults.append(f"{name} is a {master}, not a scan flop")
-                    if pin_net.get((name, "D")) != tie_net:
-                        faults.append(f"{name} D is on {pin_net.get((name, 'D'))}, not {tie_net}")
+                    data = pin_net.get((name, "D"))
+                    if allow_used and (data != tie_net or functional_loads(pin_net.get((name, "QN")), name)):
+                        used.append(name)
+                        if data is None:
+                            faults.append(f"{name} D is open")
+                    elif data != tie_net:
+                        faults.append(f"{name} D is on {data}, not {tie_net}")
                     for pin in ("CLK", "SE", "SI", "QN"):
                         if not others(pin_net.get((name, pin)), name):
                             faults.append(f"{name} {pin} is unconnected")
@@ -175,6 +205,20 @@ def check(final, reference, directions, settings):
                         faults.append(f"{name} moved from ({before[2]}, {before[3]}) {before[4]} to ({x}, {y}) {orient}")
                 if status != "FIXED":
                     faults.append(f"{name} is {status}, not FIXED")
+
+                # Gates in use take logic inputs and drive a net of their own
+                wired = [pin for pin, direction in pins.items() if not master.startswith("TIE") and
+                         (direction == "INPUT" and pin_net.get((name, pin)) != tie_net or
+                          direction == "OUTPUT" and others(pin_net.get((name, pin)), name))]
+                if allow_used and wired:
+                    used.append(name)
+                    for pin, direction in pins.items():
+                        net = pin_net.get((name, pin))
+                        if direction == "INPUT" and net is None:
+                            faults.append(f"{name} {pin} is open")
+                        elif direction == "OUTPUT" and drivers(net, name):
+                            faults.append(f"{name} {pin} drives {net}, which {drivers(net, name)[0]} also drives")
+                    continue
                 for pin, direction in pins.items():
                     net = pin_net.get((name, pin))
                     if direction == "INPUT" and net != tie_net:
@@ -183,21 +227,27 @@ def check(final, reference, directions, settings):
                         faults.append(f"{name} {pin} drives {net}, not {tie_net}")
                     elif direction == "OUTPUT" and not master.startswith("TIE") and others(net, name):
                         faults.append(f"{name} {pin} is connected to {net}")
-    return found, complete, faults
+    return found, complete, faults, used
 
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
-def report(components, settings, found, complete):
+def report(final, directions, settings, found, complete, used=None):
+    components, _, pin_net, _ = final
     cluster = read_cluster(settings)
     rows, columns = int(settings["spare_rows"]), int(settings["spare_columns"])
     spares = [name for members in found.values() for name in members.values()]
-    print(f"{'Kind':<8} {'Master':<22} {'Per cluster':>11} {'Expected':>9} {'Found':>6}")
+    homes = {name: (key[0], row, column) for (row, column), members in found.items() for key, name in members.items()}
+    print(f"{'Kind':<8} {'Master':<22} {'Per cluster':>11} {'Expected':>9} {'Found':>6}" + ("   Used   Free" if used is not None else ""))
     for kind, master, count in cluster:
         placed = sum(1 for members in found.values() for key in members if key[0] == kind)
-        print(f"{kind:<8} {master:<22} {count:>11} {count * rows * columns:>9} {placed:>6}")
+        line = f"{kind:<8} {master:<22} {count:>11} {count * rows * columns:>9} {placed:>6}"
+        if used is not None:
+            taken = sum(1 for name in used if homes[name][0] == kind)
+            line += f" {taken:>6} {placed - taken:>6}"
+        print(line)
     print(f"clusters: {complete} complete of {rows * columns} ({rows} rows x {columns} columns)")
 
     # Cluster places by their tie cell, north row first
@@ -215,12 +265,21 @@ def report(components, settings, found, complete):
     share = 100 * len(spares) / len(cells) if cells else 0.0
     print(f"share: {len(spares)} spares of {len(cells)} placed standard cells ({share:.2f}%)")
 
+    if used is not None:
+        print(f"used spares: {len(used) or 'none'}")
+        for name in sorted(used):
+            kind, row, column = homes[name]
+            master = components[name][0]
+            connections = " ".join(f"{pin}={pin_net.get((name, pin)) or 'open'}" for pin in directions.get(master, {}))
+            print(f"  {name:<24} {kind:<6} r{row} c{column:<3} {connections}")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Count and hold the spare cells of the final layout to their insertion.")
     parser.add_argument("def_file", type=Path, help="final layout")
     parser.add_argument("--reference", type=Path, required=True, help="layout of the insertion stage")
     parser.add_argument("--settings", type=Path, required=True)
+    parser.add_argument("--allow-used", action="store_true", help="accept spares wired into the logic at their own places")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
@@ -236,8 +295,8 @@ def main():
         directions = read_pin_directions(lefs)
         final = read_def(args.def_file)
         reference = read_def(args.reference)
-        found, complete, faults = check(final, reference, directions, settings)
-        report(final[0], settings, found, complete)
+        found, complete, faults, used = check(final, reference, directions, settings, args.allow_used)
+        report(final, directions, settings, found, complete, used if args.allow_used else None)
     except (ParseError, OSError, ValueError, KeyError, AttributeError) as error:
         faults = [f"{type(error).__name__}: {error}" if not isinstance(error, ParseError) else str(error)]
 

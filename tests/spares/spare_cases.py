@@ -29,17 +29,43 @@ def add_connections(text, net, connections):
                                  text[start:], count=1, flags=re.M)
 
 
-def net_of_port(text, port):
-    found = text.index(f"( PIN {port} )", text.index("\nNETS "))
+def net_of(text, connection):
+    found = text.index(f"( {connection} )", text.index("\nNETS "))
     return text[text.rindex("\n    - ", 0, found):].split()[1]
+
+
+# Pins of logic cells in the nets, by direction
+def logic_pins(text, directions, way):
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")], re.M))
+    for match in re.finditer(r"\( ((?!PIN |spare_)\S+) (\S+) \)", text[text.index("\nNETS "):]):
+        if directions.get(masters.get(match.group(1)), {}).get(match.group(2)) == way:
+            yield f"{match.group(1)} {match.group(2)}"
+
+
+def remove_connection(text, connection):
+    start = text.index("\nNETS ")
+    return text[:start] + re.sub(rf"\( {re.escape(connection)} \) ?", "", text[start:], count=1)
+
+
+# A spare gate as an ECO uses it: inputs moved from the tie net to logic
+# nets, and the output on a net of its own to a load taken from its net
+def use_gate(text, gate, pins, sources, load):
+    inputs = [pin for pin, way in pins.items() if way == "INPUT"]
+    output = next(pin for pin, way in pins.items() if way == "OUTPUT")
+    for pin, source in zip(inputs, sources):
+        text = remove_connection(text, f"{gate} {pin}")
+        text = add_connections(text, net_of(text, source), [f"( {gate} {pin} )"])
+    text = remove_connection(text, load)
+    text = text.replace("END NETS", f"    - {gate}_{output.lower()} ( {gate} {output} ) ( {load} ) + USE SIGNAL ;\nEND NETS", 1)
+    return recount(text, "NETS")
 
 
 # Spares placed on the grid over the die, as the insertion stage would
 def insert_spares(text, settings, directions):
     die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows, columns = int(settings["spare_rows"]), int(settings["spare_columns"])
-    clock = net_of_port(text, settings["scan_core_clock"])
-    scan_enable = net_of_port(text, "scan_en")
+    clock = net_of(text, f"PIN {settings['scan_core_clock']}")
+    scan_enable = net_of(text, "PIN scan_en")
     components, nets, flops = [], [], []
     for row in range(rows):
         for column in range(columns):
@@ -83,6 +109,7 @@ def main():
     parser.add_argument("reference", type=Path, help="layout of the insertion stage, or a layout without spares")
     parser.add_argument("--final", type=Path, help="final layout, else the reference")
     parser.add_argument("--settings", type=Path, default=Path("flow/seqx_portrait/settings.tcl"))
+    parser.add_argument("--allow-used", action="store_true", help="run the check with spares in use accepted")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -106,7 +133,17 @@ def main():
     prefix = re.match(r"spare_r\d+_c\d+_", gate).group(0)
     last = f"spare_r{int(settings['spare_rows']) - 1}_c{int(settings['spare_columns']) - 1}_"
     stranger = re.search(r"^\s*- \S+ \( ((?!PIN|spare_)\S+ \S+) \)", final[final.index("\nNETS "):], re.M).group(1)
-    scan_enable = net_of_port(final, "scan_en")
+    scan_enable = net_of(final, "PIN scan_en")
+
+    # One spare NAND2 and one spare flop wired into the logic
+    nand = next(name for name, master in names if master.startswith("NAND2"))
+    nand_pins = directions[dict(names)[nand]]
+    sources = logic_pins(final, directions, "OUTPUT")
+    first, second = next(sources), next(sources)
+    load = next(logic_pins(final, directions, "INPUT"))
+    wired = use_gate(final, nand, nand_pins, [first, second], load)
+    allow_used = args.allow_used
+    flop_wired = add_connections(remove_connection(final, f"{flops[0]} D"), net_of(final, first), [f"( {flops[0]} D )"])
 
     cases = [
         ("good", final, "PASS", ""),
@@ -114,8 +151,17 @@ def main():
         ("gate moved", edit_component(final, gate, shift=540), "FAIL", "moved"),
         ("gate sized", edit_component(final, gate, master=other), "FAIL", "sized"),
         ("gate not fixed", edit_component(final, gate, status="PLACED"), "FAIL", "not FIXED"),
-        ("gate output connected", add_connections(final, scan_enable, [f"( {output} Y )"]), "FAIL", f"{output} Y is connected"),
-        ("gate input off the tie net", re.sub(rf"\( {gate} B \) ", "", final, count=1), "FAIL", f"{gate} B is on None"),
+        ("gate output connected", add_connections(final, scan_enable, [f"( {output} Y )"]), "FAIL",
+         f"{scan_enable}, which PIN scan_en also drives" if allow_used else f"{output} Y is connected"),
+        ("gate input off the tie net", re.sub(rf"\( {gate} B \) ", "", final, count=1), "FAIL",
+         f"{gate} B is open" if allow_used else f"{gate} B is on None"),
+        ("gate used", wired, "PASS" if allow_used else "FAIL", "" if allow_used else f"{nand} A is on"),
+        ("used gate moved", edit_component(wired, nand, shift=54), "FAIL", "moved"),
+        ("used gate sized", edit_component(wired, nand, master="NAND2xp5_ASAP7_75t_L"), "FAIL", "sized"),
+        ("used gate not fixed", edit_component(wired, nand, status="PLACED"), "FAIL", "not FIXED"),
+        ("used gate missing", recount(recount(re.sub(rf"\( {nand} \S+ \) ?|^\s*- {nand} .*\n", "", wired, flags=re.M), "COMPONENTS"), "NETS"),
+         "FAIL", f"lacks {nand.rsplit('_', 1)[1]}"),
+        ("flop used", flop_wired, "PASS" if allow_used else "FAIL", "" if allow_used else f"{flops[0]} D is on"),
         ("tie net reaches a logic pin", add_connections(final, f"{prefix}tie", [f"( {stranger} )"]), "FAIL", "outside its cluster"),
         ("cluster missing", recount(recount(re.sub(rf"\( {last}\S+ \S+ \) |^\s*- {last}\S+ .*\n", "", final, flags=re.M), "COMPONENTS"), "NETS"),
          "FAIL", f"cluster {last[6:-1].replace('_', ' ')} is missing"),
@@ -134,8 +180,8 @@ def main():
             else:
                 path.write_text(text)
             result = subprocess.run([sys.executable, str(SCRIPTS / "check_spares.py"), str(path), "--reference",
-                                     str(Path(work) / "reference.def"), "--settings", str(args.settings)],
-                                    capture_output=True, text=True)
+                                     str(Path(work) / "reference.def"), "--settings", str(args.settings)]
+                                    + ["--allow-used"] * allow_used, capture_output=True, text=True)
             lines = result.stdout.strip().splitlines()
             verdict = "PASS" if result.returncode == 0 and lines and lines[-1] == "spare cells: PASS" else "FAIL"
             shown = next((line for line in lines if line.startswith("FAIL:") and message in line), lines[-1] if lines else "")
@@ -145,6 +191,8 @@ def main():
             print(f"{label:<30} {verdict:<5} {faults:>3} {'as expected' if correct else 'WRONG':<12} {shown}")
             if label == "good":
                 print("\n".join(lines), end="\n\n")
+            if allow_used and label in ("gate used", "flop used"):
+                print("\n".join(line for line in lines if line.startswith(("used spares", "  spare_"))), end="\n\n")
     print("spare cases: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
