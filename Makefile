@@ -849,8 +849,16 @@ portrait-eco2-spare-check:
 	$(PYTHON) scripts/check_spares.py $(ECO2_DIR)/layout/6_final.def --reference $(PORTRAIT_DIR)/layout/3_scan.def \
 	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl --allow-used
 
+# The spare check and the layer comparison must still fail on faulty copies
+# of the ECO's final layout and of the derivative's GDS.
+.PHONY: portrait-eco2-check-faults
+portrait-eco2-check-faults:
+	$(PYTHON) tests/spares/spare_cases.py $(PORTRAIT_DIR)/layout/3_scan.def --final $(ECO2_DIR)/layout/6_final.def \
+	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl --allow-used
+	$(PYTHON) tests/masks/mask_cases.py $(PORTRAIT_DIR)/layout/6_final.gds
+
 ECO2_OWN_CHECKS  := slvt-share portrait-eco2-floorplan-check portrait-eco2-spare-check portrait-eco2-masks \
-                    scan-shift reset-x bist-gate clock-report ir-report
+                    portrait-eco2-check-faults scan-shift reset-x bist-gate clock-report ir-report
 
 .PHONY: portrait-eco2-own-checks
 portrait-eco2-own-checks:
@@ -877,6 +885,15 @@ portrait-eco2-signoff-release:
 .PHONY: portrait-eco2-handoff
 portrait-eco2-handoff: portrait-eco2
 	$(MAKE) --no-print-directory handoff $(ECO2_VARS)
+
+# The spares that the ECO used and the nets that it routed again, over the
+# derivative's placement, on the whole die and around the edit
+.PHONY: portrait-eco2-map
+portrait-eco2-map:
+	$(PYTHON) scripts/spare_map.py $(PORTRAIT_DIR)/layout/6_final.def $(ECO2_DIR)/layout/6_final.def \
+	    doc/images/$(PORTRAIT)_$(ECO2)_spares.png --lef $(SC_LEF) $(MACRO_LEF)
+	$(PYTHON) scripts/spare_map.py $(PORTRAIT_DIR)/layout/6_final.def $(ECO2_DIR)/layout/6_final.def \
+	    doc/images/$(PORTRAIT)_$(ECO2)_spares_zoom.png --area 35,110,95,150 --lef $(SC_LEF) $(MACRO_LEF)
 
 # The ECO's drop tables and maps from its whole sign-off run
 .PHONY: portrait-eco2-ir-maps

@@ -59,13 +59,18 @@ def main():
     parser.add_argument("png", type=Path)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--area", help="x0,y0,x1,y1 in um; default the die")
-    parser.add_argument("--lef", nargs="+", type=Path, required=True, help="LEF views of the macros")
+    parser.add_argument("--lef", nargs="+", type=Path, required=True, help="LEF views of the cells and macros")
     args = parser.parse_args()
 
     sizes = {}
+    blocks = set()
     for lef in args.lef:
-        for master, width, depth in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", lef.read_text(), re.M | re.S):
-            sizes[master] = (float(width), float(depth))
+        for master, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", lef.read_text(), re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+            if size:
+                sizes[master] = (float(size[1]), float(size[2]))
+            if re.search(r"^\s*CLASS BLOCK", body, re.M):
+                blocks.add(master)
 
     start_cells, start_nets, units, die_x, die_y = read_def(args.start)
     cells, nets, _, _, _ = read_def(args.final)
@@ -92,15 +97,20 @@ def main():
         if 0 <= row < height and 0 <= column < args.width:
             pixels[max(row - size, 0):row + size + 1, max(column - size, 0):column + size + 1] = colour
 
-    # Placement, macros and spares
+    # Placement and macros; a cell is drawn as its outline less a pixel
+    margin = 1 / scale
     for name, (master, x, y) in cells.items():
-        if master.startswith(PHYSICAL):
+        if master.startswith(PHYSICAL) or name.startswith("spare_"):
             continue
-        if master in sizes:
-            width, depth = (value * units for value in sizes[master])
+        if master not in sizes:
+            sys.exit(f"spare_map.py: no LEF size of {master}")
+        width, depth = (value * units for value in sizes[master])
+        if master in blocks:
             box(x, y, x + width, y + depth, MACRO)
-        elif not name.startswith("spare_"):
+        elif depth * scale < 3:
             dot(x, y, CELL, 0)
+        else:
+            box(x + margin, y + margin, x + width - margin, y + depth - margin, CELL)
 
     # A net whose routing changed is drawn; a spare on such a net is used.
     changed = sorted(name for name, body in nets.items() if start_nets.get(name) != body)
@@ -111,12 +121,17 @@ def main():
                 dot(ax + (bx - ax) * step / steps, ay + (by - ay) * step / steps, WIRE, 1)
     used = sorted({pin for name in changed if not name.endswith("_tie")
                    for pin in re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", nets[name])})
-    spare_size = max(1, int(0.4 * units * scale))
-    for name, (master, x, y) in cells.items():
+    def spare(name, colour, grow):
+        master, x, y = cells[name]
+        width, depth = (value * units for value in sizes[master])
+        box(x - grow, y - grow, x + width + grow, y + depth + grow, colour)
+
+    grow = 3 / scale
+    for name in cells:
         if name.startswith("spare_") and name not in used:
-            dot(x, y, FREE, spare_size)
+            spare(name, FREE, 0)
     for name in used:
-        dot(cells[name][1], cells[name][2], USED, max(3, 2 * spare_size))
+        spare(name, USED, grow)
 
     write_png(args.png, pixels)
     print(f"{args.png}: {len(used)} spares used (red): {' '.join(used)}")
