@@ -150,6 +150,7 @@ $(LAYOUT_STAGES): $(SYNTH_NETLIST)
 # Bench and model
 # =============================================================================
 
+BENCH_DESIGN     := design.json
 BENCH_TOP        := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
 BENCH_PERIOD     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 BENCH_BINARY     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -179,7 +180,7 @@ $(BENCH_BINARY): $(BENCH_DIR)/inputs.sha $(BENCH_CELLS)
 # before the simulator's closing summary, whose lines start with '- '
 .PHONY: bench
 bench: $(BENCH_BINARY)
-	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]' \
 	| { while read -r run; do \
 	      name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	      $(BENCH_BINARY) $$run +period_ns=$(BENCH_PERIOD) $(VERILATOR_RUN) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
@@ -433,6 +434,7 @@ ECO_START        := $(LAYOUT_DIR)/6_final.odb
 ECO_VARS          = BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG='$(ECO_CONFIG)' \
                     RTL_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(ECO_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(ECO_SOURCE)/tb \
+                    BENCH_DESIGN=$(ECO_SOURCE)/design.json \
                     ECO_START=$(abspath $(ECO_START)) ECO_SOURCE=$(ECO_SOURCE) \
                     IR_RUN=$(SIGNOFF_OUT)/$(ECO_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(ECO_NAME)
 
@@ -541,6 +543,7 @@ GRADE_DESIGN     := --clock clk=$(GRADE_PERIOD_NS) --flow-config $(GRADE_FLOW_DI
 GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) SIGNOFF_CONFIG='$(GRADE_CONFIG)' LIMITS_FILE=signoff/$(GRADE).limits.toml \
                     RTL_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(GRADE_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_SOURCE)/tb \
+                    BENCH_DESIGN=$(GRADE_SOURCE)/design.json \
                     BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
                     MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
                     IMAGE_PREFIX=$(GRADE)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REFERENCE=$(LAYOUT_DIR)/1_floorplan.def \
@@ -667,6 +670,7 @@ PORTRAIT_EXTRA_BAND := 182.400 183.008
 PORTRAIT_VARS     = BUILD_DIR=$(PORTRAIT_DIR) SIGNOFF_CONFIG='$(PORTRAIT_CONFIG)' LIMITS_FILE=signoff/$(PORTRAIT).limits.toml \
                     RTL_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(PORTRAIT_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(PORTRAIT_SOURCE)/tb \
+                    BENCH_DESIGN=$(PORTRAIT_SOURCE)/design.json \
                     FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
                     IMAGE_PREFIX=$(PORTRAIT)_ \
                     IR_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) IR_MAP_RUN=$(SIGNOFF_OUT)/$(PORTRAIT) \

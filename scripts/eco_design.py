@@ -20,6 +20,8 @@ def main():
                         help="a clock's period and target of a speed grade, in ns")
     parser.add_argument("--flow-config", help="the layout settings of a speed grade")
     parser.add_argument("--flow-sdc", action="append", help="the layout constraints of a speed grade")
+    parser.add_argument("--test", action="append", default=[], metavar="NAME",
+                        help="a bench test that the patches add, run as +test=NAME")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -28,6 +30,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     bench["inc"] = [moved(path, args.source) for path in bench.get("inc", [])]
+    bench["plusargs"] = bench.get("plusargs", []) + [f"+test={name}" for name in args.test]
     clocks = {clock["port"]: clock for clock in design["clocks"]}
     for setting in args.clock:
         port, _, period = setting.partition("=")
