@@ -267,7 +267,7 @@ floorplan-check: place
 
 # Every step runs even after one fails, so that a landing sees all its faults.
 CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check \
-                    portrait-floorplan-check portrait-check-faults
+                    portrait-floorplan-check portrait-check-faults portrait-eco2-race
 
 .PHONY: ci
 ci:
@@ -288,11 +288,12 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
-# Release 1.0, ECO 1, the 1.2 GHz grade and the portrait derivative, each
-# with the sign-off command and its own checks, and the hand-off views of
-# ECO 1, the grade and the derivative with their checks
+# Release 1.0, ECO 1, the 1.2 GHz grade, the portrait derivative and its
+# ECO 2, each with the sign-off command and its own checks, and the hand-off
+# views of all but release 1.0 with their checks
 .PHONY: signoff
-signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check portrait portrait-bumps-check
+signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check portrait portrait-bumps-check \
+         portrait-eco2
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -305,6 +306,10 @@ signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-
 	$(MAKE) --no-print-directory portrait-own-checks || status=1; \
 	$(MAKE) --no-print-directory portrait-equiv || status=1; \
 	$(MAKE) --no-print-directory portrait-handoff || status=1; \
+	$(SIGNOFF) run $(ECO2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory portrait-eco2-equiv || status=1; \
+	$(MAKE) --no-print-directory portrait-eco2-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -806,6 +811,10 @@ ECO2_CONFIG      := signoff/$(PORTRAIT)_$(ECO2).toml
 ECO2_NAME        := $(PORTRAIT)-$(ECO2)
 ECO2_START       := $(PORTRAIT_DIR)/layout/6_final.odb
 
+# The test patches add the request's race to the interlock run, and as a
+# run of its own, bist_race, for the targets below.
+ECO2_DESIGN      := $(PORTRAIT_DESIGN)
+
 # The test patches alone on the released function, to show the fault
 ECO2_BEFORE      := $(ECO2_DIR)_before
 ECO2_TESTS       := $(sort $(wildcard eco/$(ECO2)/*_test.patch))
@@ -814,6 +823,7 @@ ECO2_TESTS       := $(sort $(wildcard eco/$(ECO2)/*_test.patch))
 ECO2_VARS         = BUILD_DIR=$(ECO2_DIR) SIGNOFF_CONFIG='$(ECO2_CONFIG)' LIMITS_FILE=signoff/$(PORTRAIT).limits.toml \
                     RTL_FILES='$$(sort $$(wildcard $(ECO2_SOURCE)/rtl/*.sv))' \
                     BENCH_FILES='$$(sort $$(wildcard $(ECO2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(ECO2_SOURCE)/tb \
+                    BENCH_DESIGN=$(ECO2_SOURCE)/design.json \
                     FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
                     ECO_START=$(abspath $(ECO2_START)) ECO_SOURCE=$(ECO2_SOURCE) ECO_SCRIPT=$(ECO2) \
                     ECO_INPUTS=flow/lib/logic_eco.tcl \
@@ -822,12 +832,35 @@ ECO2_VARS         = BUILD_DIR=$(ECO2_DIR) SIGNOFF_CONFIG='$(ECO2_CONFIG)' LIMITS
 
 .PHONY: portrait-eco2-source
 portrait-eco2-source:
-	@$(call source_copy,$(ECO2_SOURCE),$(ECO2_PATCHES),$(PORTRAIT_DESIGN))
+	@$(call source_copy,$(ECO2_SOURCE),$(ECO2_PATCHES),$(ECO2_DESIGN))
 
 # The derivative, then the ECO's edit of its final database, finish and views
 .PHONY: portrait-eco2
 portrait-eco2: portrait portrait-eco2-source
 	$(MAKE) --no-print-directory gds $(ECO2_VARS)
+
+# The race run on the released function with the test patches alone must
+# fail, and on the ECO's copy pass; each prints a line for every failing
+# offer cycle.
+ECO2_BEFORE_VARS  = BUILD_DIR=$(ECO2_BEFORE) \
+                    RTL_FILES='$$(sort $$(wildcard $(ECO2_BEFORE)/source/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(ECO2_BEFORE)/source/tb/*.sv))' BENCH_INCLUDE=$(ECO2_BEFORE)/source/tb
+
+.PHONY: portrait-eco2-before
+portrait-eco2-before:
+	@$(call source_copy,$(ECO2_BEFORE)/source,$(PORTRAIT_PATCHES) $(ECO2_TESTS),$(PORTRAIT_DESIGN))
+	$(MAKE) --no-print-directory $(ECO2_BEFORE)/bench/obj/V$(BENCH_TOP) $(ECO2_BEFORE_VARS)
+	$(ECO2_BEFORE)/bench/obj/V$(BENCH_TOP) +test=bist_race +period_ns=$(BENCH_PERIOD) $(VERILATOR_RUN) \
+	    > $(ECO2_BEFORE)/bist_race.log 2>&1 || true
+	grep '^bist_race: .*: \(hang\|wrong data\)' $(ECO2_BEFORE)/bist_race.log | cut -c1-160
+	@if grep '^BENCH FAIL: bist_race: ' $(ECO2_BEFORE)/bist_race.log && ! grep -q '^BENCH PASS' $(ECO2_BEFORE)/bist_race.log; \
+	then echo "race before ECO 2: fails, as it must"; \
+	else echo "race before ECO 2: the test did not fail on the released function"; exit 1; fi
+
+.PHONY: portrait-eco2-race
+portrait-eco2-race: portrait-eco2-source
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(ECO2_NAME)-race
+	grep '^bist_race: ' $(SIGNOFF_OUT)/$(ECO2_NAME)-race/bench/run.test=interlock.log
 
 .PHONY: portrait-eco2-bench
 portrait-eco2-bench: portrait-eco2-source
@@ -861,8 +894,8 @@ portrait-eco2-check-faults:
 	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl --allow-used
 	$(PYTHON) tests/masks/mask_cases.py $(PORTRAIT_DIR)/layout/6_final.gds
 
-ECO2_OWN_CHECKS  := slvt-share portrait-eco2-floorplan-check portrait-eco2-spare-check portrait-eco2-masks \
-                    portrait-eco2-check-faults scan-shift reset-x bist-gate clock-report ir-report
+ECO2_OWN_CHECKS  := portrait-eco2-before slvt-share portrait-eco2-floorplan-check portrait-eco2-spare-check \
+                    portrait-eco2-masks portrait-eco2-check-faults scan-shift reset-x bist-gate clock-report ir-report
 
 .PHONY: portrait-eco2-own-checks
 portrait-eco2-own-checks:
@@ -914,7 +947,8 @@ portrait-eco2-ir-maps:
 # fails the release.
 RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
                     grade-signoff-release grade-own-checks grade-handoff \
-                    portrait-signoff-release portrait-own-checks portrait-equiv portrait-handoff
+                    portrait-signoff-release portrait-own-checks portrait-equiv portrait-handoff \
+                    portrait-eco2-signoff-release portrait-eco2-own-checks portrait-eco2-equiv portrait-eco2-handoff
 
 .PHONY: release
 release:
@@ -923,7 +957,7 @@ release:
 	$(MAKE) --no-print-directory clean
 	status=0; \
 	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check \
-	    portrait portrait-bumps-check \
+	    portrait portrait-bumps-check portrait-eco2 \
 	    || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
@@ -945,4 +979,4 @@ validate:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(ECO2_DIR) $(ECO2_BEFORE) $(SIGNOFF_OUT)

@@ -25,15 +25,22 @@
      if (!failed)
        failure = $sformatf("%s [test %s, cycle %0d, time %0.3f ns]", message, test_name, cycle, $realtime);
      failed = 1;
-@@ -1703,6 +1720,7 @@
+@@ -1702,7 +1719,13 @@
+       "bist":         test_bist();
        "short":        test_short();
        "latency":      test_latency();
-       "interlock":    test_interlock();
+-      "interlock":    test_interlock();
++      // The race sweep rides on the interlock run, since the bench holds at
++      // most twelve runs.
++      "interlock": begin
++        test_interlock();
++        test_bist_race();
++      end
 +      "bist_race":    test_bist_race();
        "smoke":        test_vector_case("smoke");
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -3676,4 +3694,386 @@
+@@ -3676,4 +3699,386 @@
                       errors, frames, error_frames));
    endtask
  
