@@ -136,11 +136,17 @@ set cluster [nearest_cluster $stop_x $stop_y {nor20 oa210}]
 # -----------------------------------------------------------------------------
 # Timing before
 # -----------------------------------------------------------------------------
+# The stop flop's data pin, and the two ready outputs whose inverters the
+# edit loads
 proc report_stop_paths {file pins} {
   global corners setup_corner
-  report_checks -path_delay max -to $pins -corner $setup_corner -fields {slew cap} > $file
-  foreach corner $corners {
-    report_checks -path_delay min -to $pins -corner $corner >> $file
+  set channel [open $file w]
+  close $channel
+  foreach endpoint [concat $pins [get_ports {seq_ready dict_ready}]] {
+    report_checks -path_delay max -to $endpoint -corner $setup_corner -fields {slew cap} >> $file
+    foreach corner $corners {
+      report_checks -path_delay min -to $endpoint -corner $corner >> $file
+    }
   }
 }
 
