@@ -392,3 +392,47 @@ The lesser points of the round were taken into the plan as below.
   in which the dictionary banks take the north slots; the worst path through
   their read pins keeps 319.7 ps of setup slack in the flow's timing of the
   final layout, against 240.3 ps through window bank 2.
+
+-------------------------------------------------
+8. Fifth review: a probe of the released function
+-------------------------------------------------
+
+The released function (release 1.0's RTL with ECO 1's patches), the
+interface document and the testbench were read for a fault visible at the
+ports, control logic first. Both cases of E1 were confirmed in a short
+simulation of a copy before any change, and the rest is from reading. The
+fix is described in section 14 of the specification.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+E1    A BIST request that first reaches   serious    The stop is decided only while      ``bist_race`` (and      fixed in metal by ECO 2
+      the core in the cycle in which a               ``seq_ready`` and ``dict_ready``    ``interlock`` in ECO    on the derivative; the
+      first sequence is accepted sets                are both low, a NOR2 and an OA21    2's copy) on the        test fails on the
+      the stop under it: ``lit_ready``               spare in front of the stop flop     released function with  released function at
+      stays low under the started                    (specification 14). The layouts     the test patches alone  offer cycle E+2 of all
+      frame, which never ends, and the               without spares keep the fault and   and on ECO 2's RTL,     four kinds (two hangs,
+      grant never comes. With a                      its workaround (SEQX Integration    synthesis and final     two wrong dictionary
+      three-line load, the first line                Notes, section 13).                 netlist (runs 038 and   data) and passes on
+      in that cycle lets BIST take the                                                   040)                    every offer with the
+      macros in mid-load, and a later                                                                            fix; open for the 1.0
+      dictionary copy returns zeros                                                                              block, ECO 1, the grade
+      with no error bit.                                                                                         and the derivative
+E2    The ready outputs and               minor      The interface states what the       ``resets`` in ECO 2's   fixed in the
+      ``m_axis_tvalid`` are flops with a             block does: each is low from the    copy, with each ready   specification; the check
+      synchronous clear, so at the first             first rising edge after its reset   high as its reset pin   passes on ECO 2's RTL
+      edge after a reset pin falls they              pin falls, since the neighbours     falls (run 040)         and netlists
+      may still be high and complete a               share the reset and drop the
+      transfer that the logic behind                 transfer too (SEQX Ports and
+      the port no longer takes.                      Registers, section 5.1). Forcing
+                                                     them low through the reset would
+                                                     put a reset path into every port
+                                                     budget.
+====  ==================================  =========  ==================================  ======================  ========================
+
+The areas that the round read with no fault shown are the commit handshake
+and its read-back, each reset alone in every handshake phase, snapshots and
+counters, error bits and ``tuser``, the repeat-offset table at frame starts
+and commits, reach, dictionary line counting, the output stream's stability
+rules, the literal buffer's two-frame rule, the TAP and BIST sequencing, and
+ECO 1's three patches.

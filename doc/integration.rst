@@ -424,8 +424,68 @@ include the spare flops, so a test program must take the chain order and
 lengths from the derivative's own netlist. The derivative's drop figures
 are in SEQX Static Drop Report, section 7.
 
+ECO 2, ``seqx_portrait-eco2``, is the derivative with erratum 13.1 fixed in
+metal (SEQX Sequence Execution Engine, section 14). It keeps the
+derivative's outline, pins, bump phase, M7 bands, placement, fill, clock tree
+and scan chains, and uses the NOR2 and the OA21 of spare cluster r4_c0. A
+chip that has taken the derivative's base layers takes ECO 2 as new masks
+for M1 to M6 and V1 to V5 alone: the comparison of the two GDS files finds
+no changed shape on any layer below M1, on V0, or from V6 up (run 039). Its
+views are built by ``make portrait-eco2-handoff`` in
+``build/seqx_portrait_eco2/handoff/`` and replace the derivative's, since its
+netlist, SPEF and timing models differ on the edited nets. Its sign-off
+figures are in run 040.
+
+----------
+13. Errata
+----------
+
+13.1 BIST request beside a first sequence or dictionary line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configurations in the table below decide the BIST stop on the engine's
+state alone. A first sequence or the first line of a dictionary load that is
+accepted at the edge that ends the first ``clk`` cycle in which the
+synchronized BIST request is high is not seen by that decision (SEQX
+Sequence Execution Engine, section 14.1).
+
+==========================  =========  ==============================
+Configuration               Release    Erratum
+==========================  =========  ==============================
+``seqx``                    1.0        present
+``seqx-eco1``               1.1        present
+``seqx_1g2``                1.2        present
+``seqx_portrait``           1.3        present
+``seqx_portrait-eco2``      1.4        fixed in metal by ECO 2
+==========================  =========  ==============================
+
+The chip sees one of two outcomes. After a first sequence, ``lit_ready``
+stays low under the started frame, the frame never ends, MBIST_STATUS never
+shows the grant, and only ``rst_n`` frees the engine. After a first
+dictionary line, the grant comes in mid-load, a BIST run overwrites the
+dictionary banks, the load completes after the release with STATUS showing
+the dictionary loaded, and a later copy from the dictionary returns zeros
+with no error bit.
+
+The workaround is to offer no first sequence and no dictionary line while
+the BIST request can reach the core. The chip's test controller stalls the
+entropy decoders (``seq_valid`` and ``dict_valid`` low, or no new frame or
+load begun) before it loads the MBIST instruction, and lets them go only
+after it has loaded another instruction and MBIST_STATUS no longer shows the
+grant. Frames and loads already under way before the stall may finish, as
+the block lets them.
+
+The fault is shown by the testbench run ``bist_race`` of
+``eco/eco2/e1_bist_race_test.patch``, which offers a first sequence and a
+dictionary line at every ``clk`` cycle around the request's arrival. On the
+released function with the test alone it hangs or returns wrong dictionary
+data at the offers listed in run 038, and it passes on ECO 2's copy and its
+final netlist (run 040). The 1.0 GHz block, ECO 1 and the grade have no spare
+cells, so they cannot take the fix in metal, and they stay open for a change
+of their base layers.
+
 ----------------
-13. Known limits
+14. Known limits
 ----------------
 
 The hand-off rests on the points below.
@@ -460,6 +520,7 @@ The hand-off rests on the points below.
   the kit's cell models and the project's macro models.
 * ASAP7 has no sign-off DRC or LVS deck of its own, and the GDS was checked
   with the flow's deck (README, section 3).
-* The derivative's spare cells were placed, stitched, clocked and checked,
-  but no trial change was made with them, so their reach for a metal-only
-  fix rests on their places alone.
+* ECO 2 used two spare gates of the cluster nearest the change, about
+  21 um from the stop flop. The other 526 spares were not used, and their
+  reach for a later change rests on their places alone. No change has used a
+  spare flop yet.

@@ -398,6 +398,15 @@ load in progress finish, and grants the macros when its pipeline, queues and
 output buffer are empty and ``seq_ready``, ``lit_ready`` and ``dict_ready``
 have been low for a cycle.
 
+A first sequence or a dictionary line accepted at the edge that ends the
+cycle in which the request first reaches the core counts as started. The
+frame runs to its ``m_axis_tlast`` beat, or the load to its ``dict_last``
+line, and the grant follows. The core decides to stop only in a cycle in
+which ``seq_ready`` and ``dict_ready`` are both low, so that no such transfer
+can complete unseen. Configurations without ECO 2 decide on the engine's
+state alone and miss a transfer accepted in that cycle (SEQX Integration
+Notes, section 13).
+
 The BIST controller starts a run when it is idle and sees start and the grant
 both high after a cycle in which either was low. It takes the select field
 four ``clk`` cycles after the start, so that every select bit has crossed, and
@@ -461,6 +470,18 @@ Reset alone         Changed                                         Unchanged
                     register, and the BIST request drops            dictionary unless BIST was granted
 ==================  ==============================================  ====================================
 
+Each ready output (``seq_ready``, ``lit_ready``, ``dict_ready``,
+``apb_pready``) and ``m_axis_tvalid`` is a register with a synchronous clear.
+It is low from the first rising edge of its clock after its reset pin falls,
+and keeps its value between the pin's fall and that edge. A transfer may
+therefore complete at that first edge, when the logic behind the port is
+already in reset, and the block discards it. The neighbours share ``rst_n``
+and the APB bridge shares ``apb_presetn``, so they are in reset at the same
+edge and discard the transfer as well. The outputs are not forced low
+through the reset synchronizers, because that would put a reset path into
+every port budget and change the released layouts for a transfer that both
+sides drop.
+
 ``m_axis_tvalid`` falls while ``rst_n`` is low even if its beat has not been
 transferred. The neighbours on the sequence, literal, dictionary and output
 ports share ``rst_n``, as AXI4-Stream requires for a reset in mid-beat, so
@@ -520,6 +541,10 @@ Status read while counters change      The read returns one snapshot. Reads of s
 BIST requested during a frame          The frame and a load in progress finish first, with their
                                        outputs, and the grant follows. Literal beats of frames that
                                        have not started wait (section 4.3).
+BIST request and a first sequence or   The transfer is accepted and its frame or load finishes, then
+dictionary line in the same cycle      the grant follows (section 4.3). Without ECO 2 the frame hangs
+                                       and the load is overwritten (SEQX Integration Notes,
+                                       section 13).
 Instruction change during a run        The run stops and the macros return to the engine (section 4.3).
 Early beat and the line's own beat     The completing pass holds its output slot from the line
                                        scheduler on, so an early beat never takes it. An early beat

@@ -218,8 +218,24 @@ middle (VDD) and one beside literal bank 3 (VSS).
 
 .. include:: ir_report/seqx_portrait/maps.inc
 
+--------------------------
+8. ECO 2 on the derivative
+--------------------------
+
+ECO 2 changes only the signal wiring of seven nets on M1 to M6 (SEQX
+Sequence Execution Engine, section 14), and keeps the derivative's grid,
+cells and feed points. The tables below come from its sign-off run, run
+040. The power of the sustained workload rose by 0.5 uW and every drop
+figure equals the derivative's to the last digit shown.
+
+.. include:: ir_report/seqx_portrait_eco2/drop.inc
+
+.. include:: ir_report/seqx_portrait_eco2/levels.inc
+
+.. include:: ir_report/seqx_portrait_eco2/maps.inc
+
 -------------
-8. Generation
+9. Generation
 -------------
 
 ``make ir-drop`` runs the sign-off power and drop checks alone into
@@ -231,7 +247,8 @@ sign-off run, or from the run that ``IR_MAP_RUN`` names. ``make
 grade-ir-maps`` does the same for the grade, into ``doc/ir_report/seqx_1g2/``
 and pictures whose names start with ``seqx_1g2_``, and ``make
 portrait-ir-maps`` for the derivative, into ``doc/ir_report/seqx_portrait/``
-and pictures whose names start with ``seqx_portrait_``. The script fails when
+and pictures whose names start with ``seqx_portrait_``, and ``make
+portrait-eco2-ir-maps`` for ECO 2, into ``doc/ir_report/seqx_portrait_eco2/``. The script fails when
 a check of the run did not pass, when the voltage files do not hold the run's
 worst node, or when the bump currents do not add up to the run's power within
 5%. ``make ir-report`` checks the drop at 1.25 times against the limit.

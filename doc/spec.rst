@@ -1542,3 +1542,162 @@ For the chip, the derivative differs from the 1.0 block in its outline, every
 pin's place, the phase of the bump array over it, the M7 bands and the spare
 cells. The ports and their timing are those of the 1.0 block. SEQX
 Integration Notes, section 12, gives what the chip top needs.
+
+
+---------------------------
+14. ECO 2 on the derivative
+---------------------------
+
+ECO 2 corrects the BIST stop decision of every release up to 1.3 (review
+finding E1). The derivative is the only layout with spare cells, so the fix
+is made there as on a block whose base layers are taped out: the
+configuration ``seqx_portrait-eco2`` is an edit of the derivative's routed
+database that rewires two spare gates and changes metal and via layers only.
+The RTL change is a patch in ``eco/eco2/``, applied after ECO 1's to a copy,
+and the derivative's own RTL, scripts and layout stay as released.
+
+14.1 Fault
+~~~~~~~~~~
+
+The core decides to stop for BIST in a cycle in which the synchronized
+request is high, ``core_idle`` is true and the pipeline is empty. Both
+signals see only transfers accepted at earlier edges, while ``seq_ready``
+and ``dict_ready`` were set a cycle before. A transfer accepted at the edge
+that ends the request's first cycle in the core is therefore missed, with
+the two outcomes below.
+
+==========================  ==================================================
+Transfer in that cycle      Outcome without ECO 2
+==========================  ==================================================
+First sequence of a frame   The stop is set at the same edge. The frame starts
+                            from the skid register a cycle later, but the stop
+                            already holds ``lit_ready`` low, so the frame's
+                            last literal beat is never accepted, the pipeline
+                            never empties and the grant never comes.
+First line of a dictionary  The line and the next one are accepted. The
+load                        dictionary's idle flag sees only its staging
+                            register, so the macros are granted in mid-load
+                            and March C- overwrites the dictionary banks. The
+                            rest of the load completes after the release, and
+                            a later copy from the dictionary returns zeros
+                            with no error bit.
+==========================  ==================================================
+
+14.2 Fix
+~~~~~~~~
+
+The stop is decided only in a cycle in which ``seq_ready`` and
+``dict_ready`` are both low:
+
+``stop_now = bist_request & core_idle & pipeline_empty & ~(seq_ready | dict_ready)``
+
+Both readies are registers that fall one cycle after the core sees the
+request, unless a load is in progress, in which case ``core_idle`` is false.
+A first sequence or first dictionary line accepted in the deciding cycle
+therefore needs a ready that is high, which the new term excludes, and in
+the next cycle the skid register, ``load_active`` or the dictionary's
+staging register makes the engine busy until the frame or the load ends.
+The grant comes at most one cycle later than before. ``lit_ready`` is left
+out of the term because it stays high while the engine is idle and falls
+only after the stop, so waiting for it would never stop.
+
+14.3 Metal edit
+~~~~~~~~~~~~~~~
+
+The flops have only an inverted output, and the netlist already holds an
+inverter on the QN pin of each of the three registers that the term reads.
+The edit takes the true values from those inverters and builds the new term
+in front of the stop flop's data pin with one NOR2 and one OA21 spare:
+
+``stop_next = (stop | ~(seq_ready | dict_ready)) & stop_next_old``
+
+Here ``stop_next_old`` is the existing next-state net, equal to
+``bist_request & (stop | stop_now_old)`` with the reset, so the product
+equals the patched register's next state. The stage script
+``flow/seqx_portrait/eco2.tcl`` finds the registers, the inverters and the
+spare cluster nearest the stop flop by query, takes the two gates' inputs off
+the cluster's tie net, connects them, moves the stop flop's data pin to the
+OA21's output and routes again only the seven nets whose pins changed. The
+table below gives the spares used in run 039.
+
+===========================  ======================  =====================  ==========================================
+Spare                        Cell                    Place (um)             Pins
+===========================  ======================  =====================  ==========================================
+``spare_r4_c0_nor20``        ``NOR2x1_ASAP7_75t_L``  (55.890, 135.810)      A ``seq_ready``, B ``dict_ready``, Y
+                                                                            ``eco2_transfer_idle``
+``spare_r4_c0_oa210``        ``OA21x2_ASAP7_75t_L``  (56.538, 135.810)      A1 ``stop``, A2 ``eco2_transfer_idle``, B
+                                                                            ``stop_next_old``, Y ``eco2_stop_next``
+===========================  ======================  =====================  ==========================================
+
+No cell is added, removed, moved or resized, the fill and decap cells stay,
+and the clock tree and scan chains are untouched. The other 526 spares stay
+free. The stop flop lies about 21 um from the cluster, so the new wires are
+short and the new paths have wide margins at both corners.
+
+14.4 Timing
+~~~~~~~~~~~
+
+The edit adds the OA21 to the stop flop's data path and loads the three
+inverters with one pin each. The table below gives the worst paths into the
+stop flop's data pin in the flow's timing of the start and of the edited
+database, both extracted (run 039). The worst paths of the whole block are
+unchanged.
+
+==========================  =============  =============
+Path into the stop flop     Before (ps)    After (ps)
+==========================  =============  =============
+Setup at SS                 +279.3         +215.4
+Hold at SS                  +96.3          +125.8
+Hold at FF                  +43.7          +60.2
+==========================  =============  =============
+
+The new paths start at the stop, sequence-ready and dictionary-ready flops,
+all on ``clk``, and end at the stop flop, so no input port reaches them. The
+NOR2 loads the two inverters that also drive the ``seq_ready`` and
+``dict_ready`` output buffers, so those outputs' paths, under the 400 ps and
+500 ps port budgets, gain one pin of load each, as the last two rows give.
+
+14.5 Masks
+~~~~~~~~~~
+
+A layer-by-layer comparison of the derivative's and ECO 2's GDS
+(``scripts/gds_layers.py``) finds changed shapes on the layers below and on
+no other, so the masks from M1 to M6 and V1 to V5 are made again and every
+base layer, V0 and the layers from V6 up are reused. The counts are those of
+run 039.
+
+=========  ========  ========
+Layer      Added     Removed
+=========  ========  ========
+M1         12        10
+V1         12        10
+M2         55        34
+V2         20        6
+M3         57        14
+V3         16        2
+M4         45        3
+V4         13        0
+M5         45        0
+V5         10        0
+M6         15        0
+=========  ========  ========
+
+M1 and V1 change because the spares' pins are on M1 and the router reaches
+them there. No wire of the edit uses M7, so the reserved bands are as in the
+derivative.
+
+14.6 Verification
+~~~~~~~~~~~~~~~~~
+
+The test patches of ECO 2 add the run ``bist_race`` to the testbench's copy.
+It offers a first sequence and, in other trials, a first dictionary line in
+each cycle from two cycles before to six after the first ``clk`` edge that
+follows the MBIST instruction's Update-IR, on an idle engine and behind a
+frame that leaves only one ready high, 36 trials in all. Each trial checks
+every frame accepted before the grant against the reference model, that a
+load in progress ends before the grant, that no ready or ``m_axis_tvalid``
+is high while the macros are granted, and that the grant flop is set within
+two cycles of the first quiet cycle. The bench holds at most twelve runs, so
+in ECO 2's copy the sweep also runs at the end of ``interlock``. The reset
+run gains a check that every ready and ``m_axis_tvalid`` is low after the
+first edge that follows its reset pin's fall.

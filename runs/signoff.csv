@@ -74,3 +74,21 @@ seqx_portrait,setup_slack_ns,0.086684
 seqx_portrait,synth_cells,39952
 seqx_portrait,timed_endpoints,66485
 seqx_portrait,wire_length_um,802160
+seqx_portrait-eco2,bench_copy_bytes_per_cycle,32
+seqx_portrait-eco2,bench_latency_cycles,8
+seqx_portrait-eco2,bench_literal_bytes_per_cycle,32
+seqx_portrait-eco2,bench_sustained_end_ns,12659.5
+seqx_portrait-eco2,bench_sustained_start_ns,9646.5
+seqx_portrait-eco2,cell_area_um2,7483.46
+seqx_portrait-eco2,core_area_um2,52410.1
+seqx_portrait-eco2,die_area_um2,54478.7
+seqx_portrait-eco2,excepted_endpoints,3112
+seqx_portrait-eco2,exceptions,47
+seqx_portrait-eco2,hold_slack_ns,0.009858
+seqx_portrait-eco2,max_delays_ns,31
+seqx_portrait-eco2,period_ns,1
+seqx_portrait-eco2,power_mw,59.4419
+seqx_portrait-eco2,setup_slack_ns,0.086684
+seqx_portrait-eco2,synth_cells,40188
+seqx_portrait-eco2,timed_endpoints,66485
+seqx_portrait-eco2,wire_length_um,802278
