@@ -867,14 +867,15 @@ portrait-eco2-term-mutants: portrait-eco2-source
 	@status=0; for mutant in $(ECO2_MUTANTS); do \
 	  name=$${mutant%%:*}; term=$${mutant#*:}; folder=$(ECO2_DIR)_mutant_$$name; \
 	  rm -rf $$folder && mkdir -p $$folder/source && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $$folder/source/; \
-	  sed -i "s/^\( *\.transfer_ready *\)(seq_ready | dict_ready)/\1($$term)/" $$folder/source/rtl/seqx.sv; \
+	  escaped=$$(printf '%s' "$$term" | sed 's/&/\\&/g'); \
+	  sed -i "s/^\( *\.transfer_ready *\)(seq_ready | dict_ready)/\1($$escaped)/" $$folder/source/rtl/seqx.sv; \
 	  if cmp -s $$folder/source/rtl/seqx.sv $(ECO2_SOURCE)/rtl/seqx.sv; then echo "mutant $$name: no change made"; exit 1; fi; \
 	  $(MAKE) --no-print-directory $$folder/bench/obj/V$(BENCH_TOP) BUILD_DIR=$$folder \
 	      RTL_FILES="$$(echo $$folder/source/rtl/*.sv)" BENCH_FILES="$$(echo $$folder/source/tb/*.sv)" \
 	      BENCH_INCLUDE=$$folder/source/tb > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; exit 1; }; \
 	  $$folder/bench/obj/V$(BENCH_TOP) +test=bist_race +period_ns=$(BENCH_PERIOD) $(VERILATOR_RUN) > $$folder/bist_race.log 2>&1 || true; \
 	  if grep -q '^BENCH FAIL: bist_race: ' $$folder/bist_race.log; \
-	  then echo "mutant $$name ($$term): caught, $$(grep -o '[0-9]* of [0-9]* trials failed' $$folder/bist_race.log)"; \
+	  then echo "mutant $$name ($$term): caught, $$(grep -o '[0-9]* of [0-9]* trials failed' $$folder/bist_race.log | head -n 1)"; \
 	  else echo "mutant $$name ($$term): survived"; status=1; fi; \
 	done; exit $$status
 

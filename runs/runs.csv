@@ -31,3 +31,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 035,2c618de,sign-off of the portrait derivative seqx_portrait (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports; power 59.44 mW; drop 0.96% at peak (1.19% at 1.25x); rails 1.89/2.38 mV; SLVT 4.38%; 528 spares (1.08%); own checks and equivalence pass (run 035)
 036,2c618de,DRC of the portrait derivative on draws 1 to 4 (layout of run 035),,,,,0,,,four draws of 114 windows each pass with no judged marker (run 036)
 037,ae63d3d,release 1.3 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 seqx_1g2 and seqx_portrait),+86.7,0,+9.9,0,0,25520,49070,release 1.3: all four configurations pass the release bars and the record; own checks equivalence of the derivative and hand-off views of all four pass; layouts equal to runs 015 024 029 and 035 (run 037)
+038,5a8a662,RTL simulation of the race run on the released function with the test patches alone,,,,,,,,bist_race fails 4 of 36 trials at offer cycle E+2: two hangs (first sequence) and two wrong dictionary data (first dictionary line); fails as it must (run 038)
+039,abe8904,ECO 2 metal edit of the derivative's final database (6_final),+52.8 (flow),0,+10.1 (flow),0,0,25520,49070,NOR2 and OA21 of spare cluster r4_c0 used; 7 nets routed again; no cell added removed moved or resized; masks M1 to M6 and V1 to V5 change; no base layer (run 039)
+040,5a8a662,sign-off of ECO 2 seqx_portrait-eco2 (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports pins pin_order outline placement clock_tree base_layers; cells added removed moved resized 0; nets rerouted 7; power 59.44 mW; drop 1.19% at 1.25x; own checks and equivalence pass (run 040)
+041,5a8a662,DRC of ECO 2 on draws 1 to 4 (layout of run 039),,,,,0,,,four draws of 114 windows each pass with no judged marker; 8 to 9 more unjudged M5/V5 markers at the edit than the derivative's draws (run 041)
+042,ad918fa,stage scripts in flow/lib: make gds eco grade portrait from an empty build folder,,,,,,,,the four final DEFs equal releases 1.0 to 1.3 (runs 015 024 029 035) byte for byte (run 042)
