@@ -460,8 +460,9 @@ Configuration               Release    Erratum
 ==========================  =========  ==============================
 
 The chip sees one of two outcomes. After a first sequence, ``lit_ready``
-stays low under the started frame, the frame never ends, MBIST_STATUS never
-shows the grant, and only ``rst_n`` frees the engine. After a first
+stays low under the started frame, the frame does not end and MBIST_STATUS
+never shows the grant. Only dropping the request, by another instruction or
+``trst_n``, lets the frame finish, with correct data (run 038). After a first
 dictionary line, the grant comes in mid-load, a BIST run overwrites the
 dictionary banks, the load completes after the release with STATUS showing
 the dictionary loaded, and a later copy from the dictionary returns zeros
