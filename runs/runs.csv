@@ -36,3 +36,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 040,5a8a662,sign-off of ECO 2 seqx_portrait-eco2 (whole; SIGNOFF PASS; --record),+86.7,0,+9.9,0,0,25520,49070,29 checks pass; frozen ports pins pin_order outline placement clock_tree base_layers; cells added removed moved resized 0; nets rerouted 7; power 59.44 mW; drop 1.19% at 1.25x; own checks and equivalence pass (run 040)
 041,5a8a662,DRC of ECO 2 on draws 1 to 4 (layout of run 039),,,,,0,,,four draws of 114 windows each pass with no judged marker; 8 to 9 more unjudged M5/V5 markers at the edit than the derivative's draws (run 041)
 042,ad918fa,stage scripts in flow/lib: make gds eco grade portrait from an empty build folder,,,,,,,,the four final DEFs equal releases 1.0 to 1.3 (runs 015 024 029 035) byte for byte (run 042)
+043,522740e,release 1.4 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 seqx_1g2 seqx_portrait and seqx_portrait-eco2),+86.7,0,+9.9,0,0,25520,49070,release 1.4: all five configurations pass the release bars and the record; own checks equivalence of the derivative and ECO 2 and hand-off views of all five pass; layouts equal to runs 015 024 029 035 and 039 (run 043)
