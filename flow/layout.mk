@@ -13,7 +13,7 @@ export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC FLOW_DIR
 
 FLOW_DIR         ?= flow/seqx
 # The library's stage scripts are prerequisites of their own stages only.
-FLOW_STAGES      := floorplan pdn scan place cts route eco finish views
+FLOW_STAGES      := floorplan pdn scan place cts route eco eco3 finish views
 FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl \
                     $(filter-out $(FLOW_STAGES:%=flow/lib/%.tcl),$(wildcard flow/lib/*.tcl))
 IMAGE_DIR        := doc/images
