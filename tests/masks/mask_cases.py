@@ -20,6 +20,7 @@ from gds_layers import read_layout  # noqa: E402
 CELL = re.compile(r"^(\w+?)x(\w+)_ASAP7_75t_(L|SL)$")
 OTHER_VT = {"L": "SL", "SL": "L"}
 BOUNDARY = (100, 0)
+BASE_DISTANCE = 5.0
 
 
 def outline(layout, cell):
@@ -58,6 +59,8 @@ def main():
     parser.add_argument("gds", type=Path, help="final GDS")
     parser.add_argument("--site", type=float, default=0.054, help="placement site width in um")
     parser.add_argument("--work", type=Path, help="folder for the copies, else a temporary one")
+    parser.add_argument("--not-mask", action="append", default=[], metavar="LAYER/DATATYPE",
+                        help="a layer of the GDS that no mask uses, passed on to every comparison")
     args = parser.parse_args()
 
     layout, top, _ = read_layout(args.gds, None)
@@ -78,9 +81,10 @@ def main():
             instance.cell_index = pair[1].cell_index()
         return edit
 
-    def add_box(layer, datatype, width=72, height=72):
+    def add_box(layer, datatype, width=72, height=72, at=None):
         def edit(copy, top):
-            top.shapes(copy.layer(layer, datatype)).insert(db.Box.new(spot, spot).enlarged(width // 2, height // 2))
+            centre = at or spot
+            top.shapes(copy.layer(layer, datatype)).insert(db.Box.new(centre, centre).enlarged(width // 2, height // 2))
         return edit
 
     def add_wire(copy, top):
@@ -91,26 +95,82 @@ def main():
     def rename(copy, top):
         top.name = top.name + "_other"
 
-    # Label, edit, expected verdict, words of the output
+    # One made-up added cell at the moved instance, and edits at a gap from
+    # its east edge, or its west edge when that side faces the die centre
+    added = db.Box(spot.x, spot.y, spot.x + 324 * 4, spot.y + 270 * 4)
+    inward = 1 if spot.x < top.bbox().center().x else -1
+
+    def beside(gap_um, width=0):
+        gap = round(gap_um / layout.dbu)
+        return added.right + gap if inward > 0 else added.left - gap - width
+
+    def add_poly(gap_um):
+        return add_box(7, 0, 80, 400, db.Point(beside(gap_um, 80) + 40, added.bottom + 200))
+
+    used = [cell for cell in layout.each_cell() if not cell.is_top()]
+    filler = next((cell for cell in used if cell.name.startswith(("FILLER", "DECAP"))), None)
+    via = next((cell for cell in used if cell.name.startswith("VIA")), None)
+    if filler is None or via is None:
+        raise SystemExit("mask cases: no filler, decap or via cell in use")
+
+    def add_instance(master, gap_um):
+        def edit(copy, top):
+            width = master.bbox().width()
+            point = db.Vector(beside(gap_um, width) - master.bbox().left, added.bottom - master.bbox().bottom)
+            top.insert(db.CellInstArray(master.cell_index(), db.Trans(point)))
+        return edit
+
+    def wire_far(copy, top):
+        start = db.Point(beside(50), added.bottom)
+        top.shapes(copy.layer(30, 0)).insert(db.Path([start, start + db.Vector(0, 2000)], 72, 36, 36))
+        top.shapes(copy.layer(25, 0)).insert(db.Box.new(start, start).enlarged(36, 36))
+
+    def together(*edits):
+        def edit(copy, top):
+            for each in edits:
+                each(copy, top)
+        return edit
+
+    corners = " ".join(f"{value * layout.dbu:.4f}" for value in (added.left, added.bottom, added.right, added.top))
+    one_cell = f"# made-up ECO cell\nadded eco_cell_0 NAND2xp5_ASAP7_75t_L {corners}\nrerouted eco_net_0\n"
+    no_cell = f"taken FILLER_ASAP7_75t_L {corners}\n"
+    bad_line = f"added eco_cell_0 NAND2xp5_ASAP7_75t_L {corners.rsplit(' ', 1)[0]}\n"
+
+    # Label, edit, added cells (else metal only), expected verdict, words of the output
+    within = f"base changes within {BASE_DISTANCE:.3f} um of the 1 added cell"
     cases = [
-        ("identical", None, "PASS", "no layer differs"),
-        (f"{names['moved']} moved one site", move, "FAIL", "Gate drawing (7/0)"),
-        (f"{names['threshold']}", swap(threshold), "FAIL", "VT drawing"),
-        (f"{names['drive']}", swap(drive), "FAIL", "base layers differ"),
-        ("poly shape added", add_box(7, 0, 80, 400), "FAIL", "1 base layer differs: Gate drawing (7/0)"),
-        ("active shape added", add_box(11, 0, 400, 80), "FAIL", "1 base layer differs: Active drawing (11/0)"),
-        ("V0 shape added", add_box(18, 0), "FAIL", "1 base layer differs: V0 drawing (18/0)"),
-        ("M3 wire and V2 via added", add_wire, "PASS", "2 layers differ (0 base): V2 drawing (25/0), M3 drawing (30/0)"),
-        ("top cell renamed", rename, "FAIL", "top cells differ"),
-        ("shape on an unnamed layer", add_box(250, 9), "FAIL", "no name in the kit's layer table for 250/9"),
-        ("unreadable file", "garbage", "FAIL", "is unreadable"),
-        ("missing file", "missing", "FAIL", "is missing"),
+        ("identical", None, None, "PASS", "no layer differs"),
+        (f"{names['moved']} moved one site", move, None, "FAIL", "Gate drawing (7/0)"),
+        (f"{names['threshold']}", swap(threshold), None, "FAIL", "VT drawing"),
+        (f"{names['drive']}", swap(drive), None, "FAIL", "base layers differ"),
+        ("poly shape added", add_box(7, 0, 80, 400), None, "FAIL", "1 base layer differs: Gate drawing (7/0)"),
+        ("active shape added", add_box(11, 0, 400, 80), None, "FAIL", "1 base layer differs: Active drawing (11/0)"),
+        ("V0 shape added", add_box(18, 0), None, "FAIL", "1 base layer differs: V0 drawing (18/0)"),
+        ("M3 wire and V2 via added", add_wire, None, "PASS", "2 layers differ (0 base): V2 drawing (25/0), M3 drawing (30/0)"),
+        ("top cell renamed", rename, None, "FAIL", "top cells differ"),
+        ("shape on an unnamed layer", add_box(250, 9), None, "FAIL", "no name in the kit's layer table for 250/9"),
+        ("unreadable file", "garbage", None, "FAIL", "is unreadable"),
+        ("missing file", "missing", None, "FAIL", "is missing"),
+        ("cells: poly shape 1 um away", add_poly(1), one_cell, "PASS", within),
+        ("cells: filler 1 um away", add_instance(filler, 1), one_cell, "PASS", within),
+        ("cells: poly near, wire and via cell 50 um", together(add_poly(1), wire_far, add_instance(via, 50)),
+         one_cell, "PASS", within),
+        ("cells: poly shape 50 um away", add_poly(50), one_cell, "FAIL", "Gate drawing (7/0) at 50.000 um"),
+        ("cells: filler 50 um away", add_instance(filler, 50), one_cell, "FAIL", "cell references at"),
+        ("cells: no added line", add_poly(1), no_cell, "FAIL", "names no added cell"),
+        ("cells: unparsable line", add_poly(1), bad_line, "FAIL", "line 1 cannot be parsed"),
+        ("cells: identical", None, one_cell, "FAIL", "no base layer differs"),
     ]
+    for value in args.not_mask:
+        layer, datatype = (int(part) for part in value.split("/"))
+        cases.append((f"shape added on {value}, which no mask uses", add_box(layer, datatype), None, "FAIL",
+                      f"layer {value}, given as no mask, changed"))
 
     failures = 0
     with tempfile.TemporaryDirectory(dir=args.work) as work:
         report = Path(work) / "layers.rst"
-        for label, edit, expected, message in cases:
+        cells_path = Path(work) / "cells.txt"
+        for label, edit, cells, expected, message in cases:
             path = Path(work) / "copy.gds"
             path.unlink(missing_ok=True)
             if edit is None:
@@ -121,8 +181,14 @@ def main():
                 copy = layout.dup()
                 edit(copy, copy.cell(top.name))
                 copy.write(str(path))
+            options = ["--metal-only"]
+            if cells is not None:
+                cells_path.write_text(cells)
+                options = ["--cells", str(cells_path), "--base-distance", str(BASE_DISTANCE)]
+            for value in args.not_mask:
+                options += ["--not-mask", value]
             start = time.monotonic()
-            result = subprocess.run([sys.executable, str(SCRIPTS / "gds_layers.py"), str(args.gds), str(path), "--metal-only",
+            result = subprocess.run([sys.executable, str(SCRIPTS / "gds_layers.py"), str(args.gds), str(path), *options,
                                      "--report", str(report)], capture_output=True, text=True)
             seconds = time.monotonic() - start
             lines = result.stdout.strip().splitlines()
@@ -135,12 +201,27 @@ def main():
                 correct = correct and counts.get("30/0") == ["1", "0"] and counts.get("25/0") == ["1", "0"]
             if label == "identical":
                 correct = correct and ".. list-table::" in report.read_text()
+
+            # The distance is measured, and only cells with base shapes count as references
+            table = lines[next((number for number, line in enumerate(lines) if "Farthest" in line), len(lines)):]
+            near = {line.split()[0]: line.split()[-7:] for line in table if re.match(r"\d+/\d+ .* base ", line)}
+            references = next((line.split()[-7:] for line in table if line.split()[:2] == ["cell", "references"]), None)
+            if label == "cells: poly shape 1 um away":
+                correct = correct and near.get("7/0", [""])[:2] == ["1", "0"] and near["7/0"][-1] == "1.000"
+                correct = correct and "Changed layers and their distance" in report.read_text()
+            if label == "cells: filler 1 um away":
+                correct = correct and references is not None and references[:2] == ["1", "0"]
+            if label.startswith("cells: poly near"):
+                correct = correct and references is None
             failures += not correct
             shown = next((line for line in lines if line.startswith("FAIL:")), lines[-1] if lines else "")
             print(f"{label:<42} {verdict:<5} {seconds:6.1f} s  {'as expected' if correct else 'WRONG':<12} {shown}")
             if label.startswith(names["moved"]) or label.startswith("M3 wire"):
                 rows = [line for line in lines if re.match(r"\d+/\d+ ", line) and line.split()[-2:] != ["0", "0"]]
                 print("\n".join(rows), end="\n\n")
+            if label.startswith("cells: poly near"):
+                first = next((number for number, line in enumerate(lines) if line.startswith("added cells")), len(lines))
+                print("\n".join(lines[first:-2]), end="\n\n")
     print("mask cases: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
