@@ -267,7 +267,7 @@ floorplan-check: place
 
 # Every step runs even after one fails, so that a landing sees all its faults.
 CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check \
-                    portrait-floorplan-check portrait-check-faults portrait-eco2-race
+                    portrait-floorplan-check portrait-check-faults portrait-eco2-race grade-eco3-race
 
 .PHONY: ci
 ci:
@@ -289,11 +289,12 @@ slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
 # Release 1.0, ECO 1, the 1.2 GHz grade, the portrait derivative and its
-# ECO 2, each with the sign-off command and its own checks, and the hand-off
-# views of all but release 1.0 with their checks
+# ECO 2, and ECO 3 on ECO 1 and on the grade, each with the sign-off command
+# and its own checks, and the hand-off views of all but release 1.0 with
+# their checks
 .PHONY: signoff
 signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check portrait portrait-bumps-check \
-         portrait-eco2
+         portrait-eco2 eco3 eco3-cells-check grade-eco3 grade-eco3-cells-check
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
@@ -310,6 +311,14 @@ signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-
 	$(MAKE) --no-print-directory portrait-eco2-own-checks || status=1; \
 	$(MAKE) --no-print-directory portrait-eco2-equiv || status=1; \
 	$(MAKE) --no-print-directory portrait-eco2-handoff || status=1; \
+	$(SIGNOFF) run $(ECO3_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-equiv || status=1; \
+	$(MAKE) --no-print-directory eco3-handoff || status=1; \
+	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-eco3-equiv || status=1; \
+	$(MAKE) --no-print-directory grade-eco3-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -960,6 +969,323 @@ portrait-eco2-ir-maps:
 	$(MAKE) --no-print-directory ir-maps $(ECO2_VARS)
 
 # =============================================================================
+# ECO 3: BIST stop fix in the base layers of the 1.0 GHz hand-off and grade
+# =============================================================================
+
+# ECO 2's stop term as a functional ECO of two routed databases, ECO 1's
+# (seqx-eco3) and the grade's (seqx_1g2-eco3). The stop patch and the test
+# patches of eco/eco2/ go on top of each start's patches in a copy, which is
+# synthesized as the equivalence reference, and flow/lib/eco3.tcl adds the
+# term's cells to the start's final database with the settings of
+# eco3_settings.tcl beside each start's flow. The starts' files stay as
+# they are.
+ECO3             := eco3
+ECO3_FIX         := $(sort $(wildcard eco/$(ECO2)/*.patch))
+
+# $(call eco3_vars,NAME): the settings shared by both ECOs' recursive calls
+eco3_vars         = ECO_SCRIPT=$(ECO3) IMAGE_PREFIX=$(1)_ \
+                    IR_RUN=$(SIGNOFF_OUT)/$(2) IR_MAP_RUN=$(SIGNOFF_OUT)/$(2) \
+                    IR_TABLES_DIR=doc/ir_report/$(1) IR_IMAGE_PREFIX=$(1)_
+
+# The edit's record of cells added, spacers taken and placed again, nets
+# routed again and ready slacks, which the frozen check's exceptions, the
+# layer comparison and the run records read
+ECO3_RECORD      := layout/eco3_cells.txt
+ECO3_SPACER_ARGS := --netlist $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_L.sp $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_SL.sp \
+                    --liberty $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
+
+# $(call eco3_lef_compare,START_LAYOUT,HANDOFF): the hand-off abstract of
+# the start, made beside the ECO's, against the ECO's
+eco3_lef_compare  = $(PYTHON) scripts/abstract_lef.py $(1)/6_final.lef $(2)/start.lef \
+                        --band-period $(M7_BAND_PERIOD) --band $(M7_BAND) && \
+                    $(PYTHON) scripts/lef_compare.py $(2)/start.lef $(2)/seqx.lef | tee $(2)/lef_compare.txt
+
+# The merge writes the DEF's placement blockages on layer 31/0, which the
+# kit's layer table does not name and no mask uses; it must not change.
+ECO3_NOT_MASK    := --not-mask 31/0
+
+# Every changed base-layer shape lies in a gap that a new cell took, and a
+# gap is at most 44 sites, 2.376 um, long.
+ECO3_BASE_UM     := 2.5
+
+# -----------------------------------------------------------------------------
+# seqx-eco3 on ECO 1's final database
+# -----------------------------------------------------------------------------
+
+ECO3_DIR         := build/$(DESIGN)_$(ECO3)
+ECO3_SOURCE      := $(ECO3_DIR)/source
+ECO3_PATCHES     := $(ECO_PATCHES) $(ECO3_FIX)
+ECO3_CONFIG      := signoff/$(DESIGN)_$(ECO3).toml
+ECO3_NAME        := $(DESIGN)-$(ECO3)
+ECO3_START       := $(ECO_DIR)/layout
+ECO3_CELLS       := signoff/$(DESIGN)_$(ECO3)_cells.toml
+ECO3_BEFORE      := $(ECO3_DIR)_before
+
+ECO3_VARS         = BUILD_DIR=$(ECO3_DIR) SIGNOFF_CONFIG='$(ECO3_CONFIG)' \
+                    RTL_FILES='$$(sort $$(wildcard $(ECO3_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(ECO3_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(ECO3_SOURCE)/tb \
+                    BENCH_DESIGN=$(ECO3_SOURCE)/design.json \
+                    ECO_START=$(abspath $(ECO3_START))/6_final.odb ECO_SOURCE=$(ECO3_SOURCE) \
+                    ECO_INPUTS='flow/lib/logic_eco.tcl $(FLOW_DIR)/eco3_settings.tcl' \
+                    $(call eco3_vars,$(DESIGN)_$(ECO3),$(ECO3_NAME))
+
+.PHONY: eco3-source
+eco3-source:
+	@$(call source_copy,$(ECO3_SOURCE),$(ECO3_PATCHES),)
+
+# ECO 1 from the RTL, then the edit of its final database, finish and views
+.PHONY: eco3
+eco3: eco eco3-source
+	$(MAKE) --no-print-directory gds $(ECO3_VARS)
+
+# The race run on ECO 1's synthesized and final netlists, with the test
+# patches alone in the bench, must fail: the sign-off command's gate-level
+# check runs the bench, whose interlock run ends with the race sweep, on the
+# start's netlists.
+.PHONY: eco3-before
+eco3-before:
+	@$(call eco3_need,$(ECO3_START))
+	@$(call source_copy,$(ECO3_BEFORE)/source,$(ECO_PATCHES) $(ECO2_TESTS),)
+	$(call eco3_race_before,$(ECO3_CONFIG),$(ECO3_BEFORE),$(ECO_DIR),$(ECO3_NAME))
+
+# The own checks run in recursive calls with the ECO's settings, which their
+# sub-calls inherit, so no own check may build a start: each needs the
+# start's final layout to be there.
+eco3_need         = for file in $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.gds; do \
+                      [ -f $$file ] || { echo "no $$file: build the start first"; exit 1; }; done
+
+# $(call eco3_race_before,CONFIG,FOLDER,START_BUILD,NAME): the gate-level
+# check of the start's netlists with the race bench; passes only when the
+# interlock run fails on both with race trials that hang or return wrong data
+eco3_race_before  = $(SIGNOFF) run $(1) --only gatesim --out $(SIGNOFF_OUT)/$(4)-before \
+                        -D source=$(2)/source -D synth=$(3)/synth/seqx.v -D layout=$(3)/layout \
+                        > $(2)/gatesim.log 2>&1 || true; \
+                    tail -n 5 $(2)/gatesim.log; \
+                    $(PYTHON) scripts/race_runs.py $(SIGNOFF_OUT)/$(4)-before --expect-fail | tee $(2)/race.txt
+
+.PHONY: eco3-bench
+eco3-bench: eco3-source
+	$(MAKE) --no-print-directory bench $(ECO3_VARS)
+
+.PHONY: eco3-function
+eco3-function: eco3-source
+	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO3_NAME)-function
+
+# The final netlist against the patched RTL
+.PHONY: eco3-equiv
+eco3-equiv: eco3
+	$(MAKE) --no-print-directory equiv $(ECO3_VARS) PLACED_NETLIST=$(ECO3_DIR)/layout/6_final.v
+
+# The frozen check's exceptions are the edit's cells, as its record lists
+# them; the committed list must match the edit that sign-off reads.
+.PHONY: eco3-cells eco3-cells-check
+eco3-cells: eco3
+	$(PYTHON) scripts/eco_cells.py $(ECO3_DIR)/$(ECO3_RECORD) --exceptions --name $(ECO3_CONFIG) --target $@ > $(ECO3_CELLS)
+
+eco3-cells-check:
+	$(PYTHON) scripts/eco_cells.py $(ECO3_DIR)/$(ECO3_RECORD) --exceptions --name $(ECO3_CONFIG) --target eco3-cells \
+	    > $(ECO3_DIR)/cells.toml
+	cmp $(ECO3_DIR)/cells.toml $(ECO3_CELLS) || { echo "$(ECO3_CELLS) is out of date: make eco3-cells"; exit 1; }
+
+# Cells added, spacers taken and placed again, decap capacitance lost
+.PHONY: eco3-spacers
+eco3-spacers:
+	$(PYTHON) scripts/eco_cells.py $(ECO3_DIR)/$(ECO3_RECORD) --spacers $(ECO3_SPACER_ARGS) | tee $(ECO3_DIR)/spacers.txt
+
+# Layer by layer, the ECO's GDS against the start's: base layers may change
+# only around the new cells.
+.PHONY: eco3-masks
+eco3-masks:
+	$(PYTHON) scripts/gds_layers.py $(ECO3_START)/6_final.gds $(ECO3_DIR)/layout/6_final.gds \
+	    --cells $(ECO3_DIR)/$(ECO3_RECORD) --base-distance $(ECO3_BASE_UM) $(ECO3_NOT_MASK) --report $(ECO3_DIR)/masks.rst
+
+# The layer comparison on faulty copies of ECO 1's GDS, with the base-layer
+# window cases and a change on the layer that no mask uses
+.PHONY: eco3-mask-faults
+eco3-mask-faults:
+	$(PYTHON) tests/masks/mask_cases.py $(ECO3_START)/6_final.gds $(ECO3_NOT_MASK)
+
+.PHONY: eco3-floorplan-check
+eco3-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(ECO3_DIR)/layout/6_final.def --settings $(FLOW_DIR)/settings.tcl
+
+# The stage must stop on faulty settings: a ready loss allowed below the
+# edit's, gaps too short for any new cell, a missing master
+.PHONY: eco3-stage-faults
+eco3-stage-faults:
+	@$(call eco3_need,$(ECO3_START))
+	tests/eco3/stage_faults.sh $(notdir $(FLOW_DIR)) $(abspath $(ECO3_START))/6_final.odb $(ECO3_DIR)/stage_faults \
+	    $(PNR) $(PNR_FLAGS)
+
+ECO3_OWN_CHECKS  := eco3-before eco3-cells-check eco3-spacers eco3-masks eco3-mask-faults eco3-stage-faults slvt-share \
+                    eco3-floorplan-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: eco3-own-checks
+eco3-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO3_VARS) OWN_CHECKS="$(ECO3_OWN_CHECKS)" \
+	    RESET_NETLIST=$(ECO3_DIR)/layout/6_final.v
+
+.PHONY: eco3-signoff
+eco3-signoff: eco3 eco3-cells-check bumps-check power-views
+	status=0; $(SIGNOFF) run $(ECO3_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco3-signoff-release
+eco3-signoff-release:
+	$(SIGNOFF) run $(ECO3_CONFIG) --release
+
+.PHONY: eco3-handoff
+eco3-handoff: eco3
+	$(MAKE) --no-print-directory handoff $(ECO3_VARS)
+	$(call eco3_lef_compare,$(ECO3_START),$(ECO3_DIR)/handoff)
+
+# The new cells and their wires over the start's placement, whole and
+# around the edit
+.PHONY: eco3-map
+eco3-map:
+	$(PYTHON) scripts/eco_cells_map.py $(ECO3_START)/6_final.def $(ECO3_DIR)/layout/6_final.def \
+	    doc/images/$(DESIGN)_$(ECO3)_cells.png --lef $(SC_LEF) $(MACRO_LEF)
+	$(PYTHON) scripts/eco_cells_map.py $(ECO3_START)/6_final.def $(ECO3_DIR)/layout/6_final.def \
+	    doc/images/$(DESIGN)_$(ECO3)_cells_zoom.png --area edit --lef $(SC_LEF) $(MACRO_LEF)
+
+.PHONY: eco3-ir-maps
+eco3-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(ECO3_VARS)
+
+# -----------------------------------------------------------------------------
+# seqx_1g2-eco3 on the grade's final database
+# -----------------------------------------------------------------------------
+
+GRADE_ECO3       := $(GRADE)_$(ECO3)
+GRADE_ECO3_DIR   := build/$(GRADE_ECO3)
+GRADE_ECO3_SOURCE := $(GRADE_ECO3_DIR)/source
+GRADE_ECO3_PATCHES := $(GRADE_PATCHES) $(ECO3_FIX)
+GRADE_ECO3_CONFIG := signoff/$(GRADE_ECO3).toml
+GRADE_ECO3_NAME  := $(GRADE)-$(ECO3)
+GRADE_ECO3_START := $(GRADE_DIR)/layout
+GRADE_ECO3_CELLS := signoff/$(GRADE_ECO3)_cells.toml
+GRADE_ECO3_BEFORE := $(GRADE_ECO3_DIR)_before
+
+GRADE_ECO3_VARS   = BUILD_DIR=$(GRADE_ECO3_DIR) SIGNOFF_CONFIG='$(GRADE_ECO3_CONFIG)' LIMITS_FILE=signoff/$(GRADE).limits.toml \
+                    RTL_FILES='$$(sort $$(wildcard $(GRADE_ECO3_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(GRADE_ECO3_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_ECO3_SOURCE)/tb \
+                    BENCH_DESIGN=$(GRADE_ECO3_SOURCE)/design.json \
+                    BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+                    MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
+                    GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 \
+                    ECO_START=$(abspath $(GRADE_ECO3_START))/6_final.odb ECO_SOURCE=$(GRADE_ECO3_SOURCE) \
+                    ECO_INPUTS='flow/lib/logic_eco.tcl $(GRADE_FLOW_DIR)/eco3_settings.tcl' \
+                    $(call eco3_vars,$(GRADE_ECO3),$(GRADE_ECO3_NAME))
+
+.PHONY: grade-eco3-source
+grade-eco3-source:
+	@$(call source_copy,$(GRADE_ECO3_SOURCE),$(GRADE_ECO3_PATCHES),$(GRADE_DESIGN))
+
+.PHONY: grade-eco3
+grade-eco3: grade grade-eco3-source
+	$(MAKE) --no-print-directory gds $(GRADE_ECO3_VARS)
+
+# The race run on the grade's released function at 0.833 ns, at RTL, must
+# fail, and so must the gate-level check of the grade's netlists.
+GRADE_ECO3_BEFORE_VARS = BUILD_DIR=$(GRADE_ECO3_BEFORE) \
+                    RTL_FILES='$$(sort $$(wildcard $(GRADE_ECO3_BEFORE)/source/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(GRADE_ECO3_BEFORE)/source/tb/*.sv))' \
+                    BENCH_INCLUDE=$(GRADE_ECO3_BEFORE)/source/tb
+
+.PHONY: grade-eco3-before-rtl
+grade-eco3-before-rtl:
+	@$(call source_copy,$(GRADE_ECO3_BEFORE)/source,$(GRADE_PATCHES) $(ECO2_TESTS),$(GRADE_DESIGN))
+	$(MAKE) --no-print-directory $(GRADE_ECO3_BEFORE)/bench/obj/V$(BENCH_TOP) $(GRADE_ECO3_BEFORE_VARS)
+	$(GRADE_ECO3_BEFORE)/bench/obj/V$(BENCH_TOP) +test=bist_race +period_ns=$(GRADE_PERIOD_NS) $(VERILATOR_RUN) \
+	    > $(GRADE_ECO3_BEFORE)/bist_race.log 2>&1 || true
+	grep '^bist_race: .*: \(hang\|wrong data\)' $(GRADE_ECO3_BEFORE)/bist_race.log | cut -c1-160
+	@if grep '^BENCH FAIL: bist_race: ' $(GRADE_ECO3_BEFORE)/bist_race.log && ! grep -q '^BENCH PASS' $(GRADE_ECO3_BEFORE)/bist_race.log; \
+	then echo "race on the grade's function at $(GRADE_PERIOD_NS) ns: fails, as it must"; \
+	else echo "race on the grade's function at $(GRADE_PERIOD_NS) ns: the test did not fail"; exit 1; fi
+
+.PHONY: grade-eco3-before
+grade-eco3-before: grade-eco3-before-rtl
+	@$(call eco3_need,$(GRADE_ECO3_START))
+	$(call eco3_race_before,$(GRADE_ECO3_CONFIG),$(GRADE_ECO3_BEFORE),$(GRADE_DIR),$(GRADE_ECO3_NAME))
+
+# The race run on the grade's ECO 3 copy, for CI
+.PHONY: grade-eco3-race
+grade-eco3-race: grade-eco3-source
+	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(GRADE_ECO3_NAME)-race
+	grep '^bist_race: ' $(SIGNOFF_OUT)/$(GRADE_ECO3_NAME)-race/bench/run.test=interlock.log
+
+.PHONY: grade-eco3-bench
+grade-eco3-bench: grade-eco3-source
+	$(MAKE) --no-print-directory bench $(GRADE_ECO3_VARS)
+
+.PHONY: grade-eco3-function
+grade-eco3-function: grade-eco3-source
+	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE_ECO3_NAME)-function
+
+.PHONY: grade-eco3-equiv
+grade-eco3-equiv: grade-eco3
+	$(MAKE) --no-print-directory equiv $(GRADE_ECO3_VARS) PLACED_NETLIST=$(GRADE_ECO3_DIR)/layout/6_final.v
+
+.PHONY: grade-eco3-cells grade-eco3-cells-check
+grade-eco3-cells: grade-eco3
+	$(PYTHON) scripts/eco_cells.py $(GRADE_ECO3_DIR)/$(ECO3_RECORD) --exceptions --name $(GRADE_ECO3_CONFIG) --target $@ \
+	    > $(GRADE_ECO3_CELLS)
+
+grade-eco3-cells-check:
+	$(PYTHON) scripts/eco_cells.py $(GRADE_ECO3_DIR)/$(ECO3_RECORD) --exceptions --name $(GRADE_ECO3_CONFIG) \
+	    --target grade-eco3-cells > $(GRADE_ECO3_DIR)/cells.toml
+	cmp $(GRADE_ECO3_DIR)/cells.toml $(GRADE_ECO3_CELLS) || { echo "$(GRADE_ECO3_CELLS) is out of date: make grade-eco3-cells"; exit 1; }
+
+.PHONY: grade-eco3-spacers
+grade-eco3-spacers:
+	$(PYTHON) scripts/eco_cells.py $(GRADE_ECO3_DIR)/$(ECO3_RECORD) --spacers $(ECO3_SPACER_ARGS) | tee $(GRADE_ECO3_DIR)/spacers.txt
+
+.PHONY: grade-eco3-masks
+grade-eco3-masks:
+	$(PYTHON) scripts/gds_layers.py $(GRADE_ECO3_START)/6_final.gds $(GRADE_ECO3_DIR)/layout/6_final.gds \
+	    --cells $(GRADE_ECO3_DIR)/$(ECO3_RECORD) --base-distance $(ECO3_BASE_UM) $(ECO3_NOT_MASK) \
+	    --report $(GRADE_ECO3_DIR)/masks.rst
+
+.PHONY: grade-eco3-floorplan-check
+grade-eco3-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(GRADE_ECO3_DIR)/layout/6_final.def --settings $(GRADE_FLOW_DIR)/settings.tcl
+
+GRADE_ECO3_OWN_CHECKS := grade-eco3-before grade-eco3-cells-check grade-eco3-spacers grade-eco3-masks port-gates slvt-share \
+                    grade-eco3-floorplan-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: grade-eco3-own-checks
+grade-eco3-own-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_ECO3_VARS) OWN_CHECKS="$(GRADE_ECO3_OWN_CHECKS)" \
+	    RESET_NETLIST=$(GRADE_ECO3_DIR)/layout/6_final.v PORT_GATE_NETLIST=$(GRADE_ECO3_DIR)/layout/6_final.v
+
+.PHONY: grade-eco3-signoff
+grade-eco3-signoff: grade-eco3 grade-eco3-cells-check grade-bumps-check power-views
+	status=0; $(SIGNOFF) run $(GRADE_ECO3_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-eco3-own-checks || status=1; \
+	exit $$status
+
+.PHONY: grade-eco3-signoff-release
+grade-eco3-signoff-release:
+	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) --release
+
+.PHONY: grade-eco3-handoff
+grade-eco3-handoff: grade-eco3
+	$(MAKE) --no-print-directory handoff $(GRADE_ECO3_VARS)
+	$(call eco3_lef_compare,$(GRADE_ECO3_START),$(GRADE_ECO3_DIR)/handoff)
+
+.PHONY: grade-eco3-map
+grade-eco3-map:
+	$(PYTHON) scripts/eco_cells_map.py $(GRADE_ECO3_START)/6_final.def $(GRADE_ECO3_DIR)/layout/6_final.def \
+	    doc/images/$(GRADE_ECO3)_cells.png --lef $(SC_LEF) $(MACRO_LEF)
+	$(PYTHON) scripts/eco_cells_map.py $(GRADE_ECO3_START)/6_final.def $(GRADE_ECO3_DIR)/layout/6_final.def \
+	    doc/images/$(GRADE_ECO3)_cells_zoom.png --area edit --lef $(SC_LEF) $(MACRO_LEF)
+
+.PHONY: grade-eco3-ir-maps
+grade-eco3-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(GRADE_ECO3_VARS)
+
+# =============================================================================
 # Release
 # =============================================================================
 
@@ -970,7 +1296,9 @@ portrait-eco2-ir-maps:
 RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
                     grade-signoff-release grade-own-checks grade-handoff \
                     portrait-signoff-release portrait-own-checks portrait-equiv portrait-handoff \
-                    portrait-eco2-signoff-release portrait-eco2-own-checks portrait-eco2-equiv portrait-eco2-handoff
+                    portrait-eco2-signoff-release portrait-eco2-own-checks portrait-eco2-equiv portrait-eco2-handoff \
+                    eco3-signoff-release eco3-own-checks eco3-equiv eco3-handoff \
+                    grade-eco3-signoff-release grade-eco3-own-checks grade-eco3-equiv grade-eco3-handoff
 
 .PHONY: release
 release:
@@ -979,7 +1307,7 @@ release:
 	$(MAKE) --no-print-directory clean
 	status=0; \
 	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check \
-	    portrait portrait-bumps-check portrait-eco2 \
+	    portrait portrait-bumps-check portrait-eco2 eco3 eco3-cells-check grade-eco3 grade-eco3-cells-check \
 	    || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
@@ -1001,4 +1329,5 @@ validate:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(ECO2_DIR) $(ECO2_BEFORE) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(ECO2_DIR) $(ECO2_BEFORE) \
+	    $(ECO3_DIR) $(ECO3_BEFORE) $(GRADE_ECO3_DIR) $(GRADE_ECO3_BEFORE) $(SIGNOFF_OUT)
