@@ -37,6 +37,25 @@ seqx-eco1,setup_slack_ns,0.057034
 seqx-eco1,synth_cells,39952
 seqx-eco1,timed_endpoints,66341
 seqx-eco1,wire_length_um,779102
+seqx-eco3,bench_copy_bytes_per_cycle,32
+seqx-eco3,bench_latency_cycles,8
+seqx-eco3,bench_literal_bytes_per_cycle,32
+seqx-eco3,bench_sustained_end_ns,12659.5
+seqx-eco3,bench_sustained_start_ns,9646.5
+seqx-eco3,cell_area_um2,7741.15
+seqx-eco3,core_area_um2,52419.8
+seqx-eco3,die_area_um2,54478.7
+seqx-eco3,die_aspect_ratio,1.6257
+seqx-eco3,excepted_endpoints,3112
+seqx-eco3,exceptions,47
+seqx-eco3,hold_slack_ns,0.008234
+seqx-eco3,max_delays_ns,31
+seqx-eco3,period_ns,1
+seqx-eco3,power_mw,60.6583
+seqx-eco3,setup_slack_ns,0.057034
+seqx-eco3,synth_cells,40188
+seqx-eco3,timed_endpoints,66341
+seqx-eco3,wire_length_um,779113
 seqx_1g2,bench_copy_bytes_per_cycle,32
 seqx_1g2,bench_latency_cycles,8
 seqx_1g2,bench_literal_bytes_per_cycle,32
@@ -56,6 +75,25 @@ seqx_1g2,setup_slack_ns,0.047701
 seqx_1g2,synth_cells,44494
 seqx_1g2,timed_endpoints,68290
 seqx_1g2,wire_length_um,855055
+seqx_1g2-eco3,bench_copy_bytes_per_cycle,32
+seqx_1g2-eco3,bench_latency_cycles,8
+seqx_1g2-eco3,bench_literal_bytes_per_cycle,32
+seqx_1g2-eco3,bench_sustained_end_ns,10585.7
+seqx_1g2-eco3,bench_sustained_start_ns,8075.9
+seqx_1g2-eco3,cell_area_um2,8074.01
+seqx_1g2-eco3,core_area_um2,52419.8
+seqx_1g2-eco3,die_area_um2,54478.7
+seqx_1g2-eco3,die_aspect_ratio,1.6257
+seqx_1g2-eco3,excepted_endpoints,3122
+seqx_1g2-eco3,exceptions,47
+seqx_1g2-eco3,hold_slack_ns,0.009071
+seqx_1g2-eco3,max_delays_ns,30.833
+seqx_1g2-eco3,period_ns,0.833
+seqx_1g2-eco3,power_mw,75.4207
+seqx_1g2-eco3,setup_slack_ns,0.047701
+seqx_1g2-eco3,synth_cells,43963
+seqx_1g2-eco3,timed_endpoints,68290
+seqx_1g2-eco3,wire_length_um,855078
 seqx_portrait,bench_copy_bytes_per_cycle,32
 seqx_portrait,bench_latency_cycles,8
 seqx_portrait,bench_literal_bytes_per_cycle,32
