@@ -436,3 +436,61 @@ counters, error bits and ``tuser``, the repeat-offset table at frame starts
 and commits, reach, dictionary line counting, the output stream's stability
 rules, the literal buffer's two-frame rule, the TAP and BIST sequencing, and
 ECO 1's three patches.
+
+----------------------------------------------------------
+9. Sixth review: ECO 3 in the base layers of two layouts
+----------------------------------------------------------
+
+The plan for ECO 3 (specification, section 15) was read against the
+requirements, the earlier sections and the released project: ECO 2's patch
+and stage, the flow library's ECO and fill procedures, the sign-off
+configurations, the grade's patches, the control, dictionary and intake RTL,
+runs 024, 029, 039 and 040, and the frozen check's description. Nothing was
+run for the review. The stop term was found to hold in the grade's RTL,
+whose patches change only clock-gate enables, and in ECO 1's function.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+F1    The first plan kept the released    serious    Every hand-off view is built again  ``make eco3-handoff``   fixed; both ECOs' views
+      timing models. The new cells load              from each ECO's final layout and    and ``make              pass their check, and
+      the ``seq_ready`` and                          checked against it. Only the LEF    grade-eco3-handoff``    both hand-off LEFs equal
+      ``dict_ready`` output paths, and               was expected to stay, and a         (run 046)               their starts'
+      the views check compares model                 comparison of the start's and the
+      and layout at those ports within               ECO's hand-off LEF shows it.
+      2 ps, so release 1.1's or 1.2's
+      Liberty would fail it on the ECO
+      database and time ``dict_ready``
+      early.
+F2    "Decaps stay" cannot hold: every    moderate   Each new cell takes the spacers of  the edit records and    fixed; 9 spacers taken
+      free site of the final layouts                 one gap of at most 44 sites, the    the drop at 1.25 times  on each layout, 5.15 fF
+      holds a fill or decap cell, so a               rest of the gap is filled again     peak on each ECO        and 4.50 fF of decap
+      new gate can only stand where                  from the spacer list, and the       layout (runs 045 and    lost (estimates), drop
+      spacers stood.                                 record lists the spacers taken and  046)                    unchanged
+                                                     the decap capacitance lost.
+F3    The first [frozen] table could      minor      ``base_layers`` stays in the keep   the frozen check of     fixed; both frozen
+      not see fill or decaps, so an                  list, with except entries for the   each ECO, its except    checks pass with no
+      edit that stripped a second gap                new cells, the spacers taken and    list compared with the  change outside the list,
+      or left one empty would pass.                  the refill, generated from the      edit's record by        and an entry that
+                                                     edit's record (``make               ``make                  matches no change fails
+                                                     eco3-cells``).                      eco3-cells-check``      the check
+                                                                                         (runs 045 and 046)
+F4    Any tap of a ready net loads the    moderate   A buffer beside each ready's        the ready outputs'      fixed; losses of 6.3 and
+      output port path, and with the                 inverter carries the term to the    slack before and after  1.4 ps (1.0 GHz) and 4.6
+      term's gates at the stop flop the              NOR2 and OA21 beside the stop       in each edit record,    and 4.7 ps (grade); the
+      long wire would hang on it, as in              flop. The stage fails if either     the stage's fault run   stage stops when the
+      ECO 2 (60 ps on ``dict_ready``).               ready output loses more than 10 ps  (``make                 allowed loss is below
+                                                     of its slack on the start.          eco3-stage-faults``)    the edit's
+                                                                                         and the port budgets
+                                                                                         at sign-off (runs 045
+                                                                                         and 046)
+====  ==================================  =========  ==================================  ======================  ========================
+
+The round did not check hold at FF on the new paths, the grade's ready
+output slacks, whether the frozen placement keep covers tap cells, or
+whether the incremental route reaches nets beyond those changed. The edits
+answered three of them: the paths through the new cells keep at least
+45.8 ps (1.0 GHz) and 36.0 ps (grade) of hold at FF, the ready slacks of both starts are in run 045, and on the
+grade the router also moved one neighbouring net
+(``u_literal_buffer._0571_``), which the frozen check counts among the nine
+nets routed again. Tap cells were not probed with a faulty copy.

@@ -12,10 +12,12 @@ section 7.1), and the figures of each build are in ``runs/``. The block must
 be placed in R0, because its bump phase (section 2) and its M7 bands
 (section 4) are fixed relative to the lower-left corner. The block has one
 supply pair, VDD at 0.7 V and VSS, and no power switches. The hand-off build
-is ECO 1 on release 1.0, which keeps the 1.0 floorplan, pins, grid and clock
-tree and removes logic that no input reaches (SEQX Sequence Execution Engine,
-section 11). Its ports and their timing budgets are those of release 1.0. The
-sign-off status of both builds is stated in the README.
+is ECO 3 on ECO 1 (``seqx-eco3``). ECO 1 keeps the 1.0 floorplan, pins,
+grid and clock tree and removes logic that no input reaches, and ECO 3 adds
+the four cells of the BIST stop fix to its routed database (SEQX Sequence
+Execution Engine, sections 11 and 15). Its ports and their timing budgets are
+those of release 1.0. The 1.2 GHz grade is handed off as ``seqx_1g2-eco3``
+in the same way. The sign-off status of every build is stated in the README.
 
 ----------------------
 2. Bump phase and load
@@ -233,10 +235,11 @@ literal bank (runs 013 and 015).
 9. Hand-off views
 -----------------
 
-``make eco-handoff`` builds the views below in ``build/seqx_eco1/handoff/``
-from the final layout of ECO 1, and checks them against it (section 10).
-``make handoff`` does the same for release 1.0 in ``build/seqx/handoff/``.
-The views are never committed.
+``make eco3-handoff`` builds the views below in ``build/seqx_eco3/handoff/``
+from the final layout of ECO 3 on ECO 1, and checks them against it (section
+10), and ``make grade-eco3-handoff`` does the same for the grade's ECO 3 in
+``build/seqx_1g2_eco3/handoff/``. ``make eco-handoff`` and ``make handoff``
+build those of ECO 1 and release 1.0. The views are never committed.
 
 ==========================  ==============================================================
 View                        Content and use
@@ -457,6 +460,10 @@ Configuration               Release    Erratum
 ``seqx_1g2``                1.2        present
 ``seqx_portrait``           1.3        present
 ``seqx_portrait-eco2``      1.4        fixed in metal by ECO 2
+``seqx-eco3``               1.5        fixed in the base layers by
+                                       ECO 3
+``seqx_1g2-eco3``           1.5        fixed in the base layers by
+                                       ECO 3
 ==========================  =========  ==============================
 
 The chip sees one of two outcomes. After a first sequence, ``lit_ready``
@@ -482,8 +489,40 @@ dictionary line at every ``clk`` cycle around the request's arrival. On the
 released function with the test alone it hangs or returns wrong dictionary
 data at the offers listed in run 038, and it passes on ECO 2's copy and its
 final netlist (run 040). The 1.0 GHz block, ECO 1 and the grade have no spare
-cells, so they cannot take the fix in metal, and they stay open for a change
-of their base layers.
+cells, so they cannot take the fix in metal. ECO 3 makes it in the base
+layers of ECO 1 and of the grade instead (section 13.2), and the same run
+fails on their released netlists (run 044).
+
+13.2 Taking ECO 3
+~~~~~~~~~~~~~~~~~
+
+``seqx-eco3`` replaces ``seqx-eco1`` as the 1.0 GHz hand-off, and
+``seqx_1g2-eco3`` replaces ``seqx_1g2`` as the grade's. The outline, pins,
+pin order, placement of every released cell, clock tree and scan chains are
+those of the released layout, and four cells are added: a buffer beside
+each ready output's inverter, a NOR2 and an OA21 beside the BIST stop flop.
+A chip that takes ECO 3 replaces the items below.
+
+=========================  ==================================================
+Item                       Change
+=========================  ==================================================
+GDS                        new; base layers change only within 1.4 um of the
+                           four new cells, metal and vias along the eight or
+                           nine nets routed again (run 045)
+Masks                      every layer that run 045 lists as changed, base
+                           layers included
+Netlist                    new; four cells and four nets added, the stop
+                           flop's data pin moved to the OA21's output
+SPEF                       new
+Liberty, every mode and    new, since the ``seq_ready`` and ``dict_ready``
+corner                     output paths gain a buffer pin
+SDC of each mode           rebuilt from the ECO's layout; the constraints are
+                           those of the start
+LEF                        ``seqx-eco3``: equal to release 1.1's. The grade:
+                           pins and size equal, 16 implant obstruction
+                           rectangles differ where a new LVT cell took SLVT
+                           fill (run 046)
+=========================  ==================================================
 
 ----------------
 14. Known limits

@@ -234,9 +234,43 @@ figure equals the derivative's to the last digit shown.
 
 .. include:: ir_report/seqx_portrait_eco2/maps.inc
 
--------------
-9. Generation
--------------
+--------------------------------------
+9. ECO 3 on the 1.0 GHz hand-off
+--------------------------------------
+
+ECO 3 adds four cells to ECO 1's layout in gaps of fill and decap cells and
+keeps the grid, the feed points and every other cell (SEQX Sequence
+Execution Engine, section 15). It took 5.15 fF of decap capacitance, an
+estimate from the cells' gate fins, out of about 450 pF in the layout's
+decaps. The tables below come from its sign-off run, run 046. The power of
+the sustained workload and every drop figure equal ECO 1's of run 024 to
+the digits shown.
+
+.. include:: ir_report/seqx_eco3/drop.inc
+
+.. include:: ir_report/seqx_eco3/levels.inc
+
+.. include:: ir_report/seqx_eco3/maps.inc
+
+-------------------------------
+10. ECO 3 on the 1.2 GHz grade
+-------------------------------
+
+The grade's ECO 3 adds the same four cells to the grade's layout and keeps
+its grid, feed points and every other cell. It took 4.50 fF of decap
+capacitance, an estimate from the cells' gate fins. The tables below come
+from its sign-off run, run 046. The power of the sustained workload and
+every drop figure equal the grade's of run 029 to the digits shown.
+
+.. include:: ir_report/seqx_1g2_eco3/drop.inc
+
+.. include:: ir_report/seqx_1g2_eco3/levels.inc
+
+.. include:: ir_report/seqx_1g2_eco3/maps.inc
+
+--------------
+11. Generation
+--------------
 
 ``make ir-drop`` runs the sign-off power and drop checks alone into
 ``build/signoff/ir``, and ``make signoff`` runs them with everything else into
@@ -248,7 +282,9 @@ grade-ir-maps`` does the same for the grade, into ``doc/ir_report/seqx_1g2/``
 and pictures whose names start with ``seqx_1g2_``, and ``make
 portrait-ir-maps`` for the derivative, into ``doc/ir_report/seqx_portrait/``
 and pictures whose names start with ``seqx_portrait_``, and ``make
-portrait-eco2-ir-maps`` for ECO 2, into ``doc/ir_report/seqx_portrait_eco2/``. The script fails when
+portrait-eco2-ir-maps`` for ECO 2, into ``doc/ir_report/seqx_portrait_eco2/``, and ``make eco3-ir-maps``
+and ``make grade-eco3-ir-maps`` for ECO 3, into ``doc/ir_report/seqx_eco3/`` and
+``doc/ir_report/seqx_1g2_eco3/``. The script fails when
 a check of the run did not pass, when the voltage files do not hold the run's
 worst node, or when the bump currents do not add up to the run's power within
 5%. ``make ir-report`` checks the drop at 1.25 times against the limit.

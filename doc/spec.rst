@@ -1701,3 +1701,78 @@ two cycles of the first quiet cycle. The bench holds at most twelve runs, so
 in ECO 2's copy the sweep also runs at the end of ``interlock``. The reset
 run gains a check that every ready and ``m_axis_tvalid`` is low after the
 first edge that follows its reset pin's fall.
+
+
+-------------------------------------------------------------
+15. ECO 3 in the base layers of the hand-off and the grade
+-------------------------------------------------------------
+
+ECO 3 makes the stop fix of section 14.2 in the 1.0 GHz hand-off and in the
+1.2 GHz grade, which have no spare cells. Their base layers are not taped
+out, so each fix is a functional ECO of the routed database: placement,
+clock tree, scan chains and routes stay as released, and only the four
+cells of the new term are added. The configurations are below.
+
+=====================  ===================================  ===========================  ========
+Configuration          Start                                Limits                       Clock
+=====================  ===================================  ===========================  ========
+``seqx-eco3``          final database of ``seqx-eco1``      ``seqx.limits.toml``, 1.0    1.0 ns
+                                                            feed points
+``seqx_1g2-eco3``      final database of ``seqx_1g2``       ``seqx_1g2.limits.toml``,    0.833 ns
+                                                            1.0 feed points
+=====================  ===================================  ===========================  ========
+
+``seqx-eco3`` is the 1.0 GHz hand-off and ``seqx_1g2-eco3`` the grade's.
+The RTL change is the stop patch of ``eco/eco2/``, which applies unchanged
+after ECO 1's patches and after the grade's (with an offset), so both copies
+take the one file. ECO 1, the grade and their files stay as released, so
+that make rebuilds them.
+
+15.1 Edit
+~~~~~~~~~
+
+The term is that of ECO 2,
+``stop_next = (stop | ~(seq_ready | dict_ready)) & stop_next_old``, built
+from the true values that the inverters on the three registers' QN pins
+already give. Those inverters also drive the ``seq_ready`` and
+``dict_ready`` output paths, so any tap loads a port path. A small
+buffer (BUFx2) is therefore placed beside each ready's inverter and carries the
+value to a NOR2 beside the stop flop, and an OA21 beside the stop flop
+forms the next state. The long wires hang behind the buffers, and each
+ready inverter sees one buffer pin and a short stub.
+
+Every free site of the released layouts holds a fill or decap cell, so a
+new cell can only stand in a gap of such spacers. The stage
+``flow/lib/eco3.tcl`` finds the registers, inverters and nets by query, and
+for each new cell the gap nearest its target that holds it, at most 44
+sites (2.376 um) long and within 10 um. It removes every spacer of the gap,
+places the cell, fills the rest of the gap again from the spacer list and
+routes again only the nets whose pins changed. No other cell is moved,
+removed or resized, tap cells stay, and the clock tree and chains are
+untouched. The settings of each configuration are in ``eco3_settings.tcl``
+beside its flow.
+
+The stage stops if either ready output loses more than 10 ps of the setup
+slack that it reads on the start, since the sign-off figures hold no slack
+for each port, or if a pin of a new net misses setup or hold at either
+corner. At 0.833 ns the grade's internal share of the dictionary port's
+500 ps budget is about 233 ps, which leaves little room for a tap.
+
+15.2 Masks
+~~~~~~~~~~
+
+Both ECOs change base layers around the new cells only, so a chip that
+takes ECO 3 makes new masks for the layers listed in run 045, with every
+changed base-layer shape within 2.5 um of a new cell.
+
+15.3 Verification
+~~~~~~~~~~~~~~~~~
+
+Before any edit, the race run of section 14.6 fails on each start: on the
+grade's released function at RTL at 0.833 ns, and on the synthesized and
+final netlists of ECO 1 and of the grade in the sign-off command's
+gate-level check, always at offer cycle E+2 (run 044). After the edit the
+same runs pass on each ECO's copy, synthesis and final netlist, and the
+final netlist is proved equal to the patched RTL and to its synthesis. The
+hand-off views are built again from each ECO's final layout and checked
+against it, since the ready outputs' paths change.

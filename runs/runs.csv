@@ -37,3 +37,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 041,5a8a662,DRC of ECO 2 on draws 1 to 4 (layout of run 039),,,,,0,,,four draws of 114 windows each pass with no judged marker; 8 to 9 more unjudged M5/V5 markers at the edit than the derivative's draws (run 041)
 042,ad918fa,stage scripts in flow/lib: make gds eco grade portrait from an empty build folder,,,,,,,,the four final DEFs equal releases 1.0 to 1.3 (runs 015 024 029 035) byte for byte (run 042)
 043,522740e,release 1.4 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 seqx_1g2 seqx_portrait and seqx_portrait-eco2),+86.7,0,+9.9,0,0,25520,49070,release 1.4: all five configurations pass the release bars and the record; own checks equivalence of the derivative and ECO 2 and hand-off views of all five pass; layouts equal to runs 015 024 029 035 and 039 (run 043)
+044,5ace771,race run on ECO 3's starts: the grade's RTL at 0.833 ns and the gate-level check of ECO 1's and the grade's netlists with the test patches alone,,,,,,,,bist_race fails 4 of 36 trials at offer cycle E+2 in every run (two hangs and two wrong dictionary data); fails as it must on both starts (run 044)
+045,5ace771,ECO 3 edits of ECO 1's and the grade's final databases (6_final),+46.4 / +38.9 (flow),0,+8.2 / +9.2 (flow),0,0,7741 / 8074,51840 / 53910,4 cells added in each (two BUFx2 one NOR2 one OA21); 9 spacers taken in each; 8 nets routed again; ready outputs lose at most 6.3 ps; base layer changes within 1.344 and 0.450 um of the new cells (run 045)
+046,5ace771,sign-off of seqx-eco3 (whole; SIGNOFF PASS; --record) and seqx_1g2-eco3 (28 checks pass; coverage run again alone and passes; --record),+57.0 / +47.7,0,+8.2 / +9.1,0,0,7741 / 8074,51840 / 53910,frozen ports pins pin_order outline placement clock_tree base_layers with the edit's cells as exceptions; cells added 4 moved resized removed 0; own checks equivalence and hand-off views pass; LEF of seqx-eco3 unchanged (run 046)
