@@ -453,11 +453,11 @@ whose patches change only clock-gate enables, and in ECO 1's function.
 ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
 ====  ==================================  =========  ==================================  ======================  ========================
 F1    The first plan kept the released    serious    Every hand-off view is built again  ``make eco3-handoff``   fixed; both ECOs' views
-      timing models. The new cells load              from each ECO's final layout and    and ``make              pass their check, and
-      the ``seq_ready`` and                          checked against it. Only the LEF    grade-eco3-handoff``    both hand-off LEFs equal
-      ``dict_ready`` output paths, and               was expected to stay, and a         (run 046)               their starts'
-      the views check compares model                 comparison of the start's and the
-      and layout at those ports within               ECO's hand-off LEF shows it.
+      timing models. The new cells load              from each ECO's final layout and    and ``make              pass their check; the
+      the ``seq_ready`` and                          checked against it. Only the LEF    grade-eco3-handoff``    1.0 GHz LEF equals ECO
+      ``dict_ready`` output paths, and               was expected to stay, and a         (run 046)               1's, the grade's differs
+      the views check compares model                 comparison of the start's and the                           in 16 implant
+      and layout at those ports within               ECO's hand-off LEF shows it.                                obstructions only
       2 ps, so release 1.1's or 1.2's
       Liberty would fail it on the ECO
       database and time ``dict_ready``
@@ -494,3 +494,4 @@ answered three of them: the paths through the new cells keep at least
 grade the router also moved one neighbouring net
 (``u_literal_buffer._0571_``), which the frozen check counts among the nine
 nets routed again. Tap cells were not probed with a faulty copy.
+

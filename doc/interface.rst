@@ -403,9 +403,9 @@ cycle in which the request first reaches the core counts as started. The
 frame runs to its ``m_axis_tlast`` beat, or the load to its ``dict_last``
 line, and the grant follows. The core decides to stop only in a cycle in
 which ``seq_ready`` and ``dict_ready`` are both low, so that no such transfer
-can complete unseen. Configurations without ECO 2 decide on the engine's
-state alone and miss a transfer accepted in that cycle (SEQX Integration
-Notes, section 13).
+can complete unseen. Configurations without ECO 2 or ECO 3 decide on the
+engine's state alone and miss a transfer accepted in that cycle (SEQX
+Integration Notes, section 13).
 
 The BIST controller starts a run when it is idle and sees start and the grant
 both high after a cycle in which either was low. It takes the select field
@@ -542,9 +542,9 @@ BIST requested during a frame          The frame and a load in progress finish f
                                        outputs, and the grant follows. Literal beats of frames that
                                        have not started wait (section 4.3).
 BIST request and a first sequence or   The transfer is accepted and its frame or load finishes, then
-dictionary line in the same cycle      the grant follows (section 4.3). Without ECO 2 the frame hangs
-                                       and the load is overwritten (SEQX Integration Notes,
-                                       section 13).
+dictionary line in the same cycle      the grant follows (section 4.3). Without ECO 2 or ECO 3 the
+                                       frame hangs and the load is overwritten (SEQX Integration
+                                       Notes, section 13).
 Instruction change during a run        The run stops and the macros return to the engine (section 4.3).
 Early beat and the line's own beat     The completing pass holds its output slot from the line
                                        scheduler on, so an early beat never takes it. An early beat
