@@ -509,8 +509,8 @@ Item                       Change
 GDS                        new; base layers change only within 1.4 um of the
                            four new cells, metal and vias along the eight or
                            nine nets routed again (run 045)
-Masks                      every layer that run 045 lists as changed, base
-                           layers included
+Masks                      every layer of the table below, base layers
+                           included
 Netlist                    new; four cells and four nets added, the stop
                            flop's data pin moved to the OA21's output
 SPEF                       new
@@ -523,6 +523,48 @@ LEF                        ``seqx-eco3``: equal to release 1.1's. The grade:
                            rectangles differ where a new LVT cell took SLVT
                            fill (run 046)
 =========================  ==================================================
+
+The layer comparison of each ECO's GDS with its start's (run 045) changed the
+shapes below, counted as added and removed shapes. Every changed base-layer
+shape lies within 1.344 um (``seqx-eco3``) and 0.450 um (``seqx_1g2-eco3``)
+of a new cell. Every layer not listed, M8, M9, V7 and V8 among them, is
+unchanged.
+
+==================  ======================  ======================
+Layer               seqx-eco3, added /      seqx_1g2-eco3, added /
+                    removed                 removed
+==================  ======================  ======================
+M1                  52 / 31                 49 / 32
+M1 pin              29 / 18                 27 / 18
+M2                  54 / 15                 66 / 38
+V1                  14 / 3                  15 / 4
+V2                  18 / 6                  23 / 17
+M3                  40 / 14                 56 / 39
+V3                  6 / 2                   12 / 8
+M4                  12 / 6                  29 / 22
+V4                  2 / 2                   6 / 6
+M5                  13 / 8                  14 / 20
+V5                  4 / 2                   2 / 4
+M6                  6 / 6                   6 / 6
+V6                  0 / 2                   2 / 0
+M7                  0 / 3                   3 / 0
+well                9 / 9                   8 / 9
+well pin            9 / 9                   8 / 9
+fin                 90 / 90                 80 / 90
+P_SUB pin           9 / 9                   8 / 9
+Gate                17 / 17                 17 / 17
+GCut                27 / 26                 21 / 24
+Active              11 / 9                  10 / 10
+Nselect             9 / 9                   8 / 9
+Pselect             9 / 9                   8 / 9
+LIG                 34 / 28                 28 / 26
+LISD                47 / 34                 31 / 18
+V0                  58 / 46                 41 / 27
+SDT                 29 / 16                 20 / 7
+SLVT                unchanged               3 / 5
+LVT                 9 / 9                   5 / 4
+BOUNDARY            9 / 9                   8 / 9
+==================  ======================  ======================
 
 ----------------
 14. Known limits
