@@ -1215,6 +1215,25 @@ grade-eco3-race: grade-eco3-source
 	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(GRADE_ECO3_NAME)-race
 	grep '^bist_race: ' $(SIGNOFF_OUT)/$(GRADE_ECO3_NAME)-race/bench/run.test=interlock.log
 
+# ECO 2's term mutants in copies of the grade's ECO 3 source, run at
+# 0.833 ns: the race run must fail on every one.
+.PHONY: grade-eco3-term-mutants
+grade-eco3-term-mutants: grade-eco3-source
+	@status=0; for mutant in $(ECO2_MUTANTS); do \
+	  name=$${mutant%%:*}; term=$${mutant#*:}; folder=$(GRADE_ECO3_DIR)_mutant_$$name; \
+	  rm -rf $$folder && mkdir -p $$folder/source && cp -r $(GRADE_ECO3_SOURCE)/rtl $(GRADE_ECO3_SOURCE)/tb $$folder/source/; \
+	  escaped=$$(printf '%s' "$$term" | sed 's/&/\\&/g'); \
+	  sed -i "s/^\( *\.transfer_ready *\)(seq_ready | dict_ready)/\1($$escaped)/" $$folder/source/rtl/seqx.sv; \
+	  if cmp -s $$folder/source/rtl/seqx.sv $(GRADE_ECO3_SOURCE)/rtl/seqx.sv; then echo "mutant $$name: no change made"; exit 1; fi; \
+	  $(MAKE) --no-print-directory $$folder/bench/obj/V$(BENCH_TOP) BUILD_DIR=$$folder \
+	      RTL_FILES="$$(echo $$folder/source/rtl/*.sv)" BENCH_FILES="$$(echo $$folder/source/tb/*.sv)" \
+	      BENCH_INCLUDE=$$folder/source/tb > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; exit 1; }; \
+	  $$folder/bench/obj/V$(BENCH_TOP) +test=bist_race +period_ns=$(GRADE_PERIOD_NS) $(VERILATOR_RUN) > $$folder/bist_race.log 2>&1 || true; \
+	  if grep -q '^BENCH FAIL: bist_race: ' $$folder/bist_race.log; \
+	  then echo "mutant $$name ($$term): caught, $$(grep -o '[0-9]* of [0-9]* trials failed' $$folder/bist_race.log | head -n 1)"; \
+	  else echo "mutant $$name ($$term): survived"; status=1; fi; \
+	done; exit $$status
+
 .PHONY: grade-eco3-bench
 grade-eco3-bench: grade-eco3-source
 	$(MAKE) --no-print-directory bench $(GRADE_ECO3_VARS)

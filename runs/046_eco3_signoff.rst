@@ -81,8 +81,18 @@ starts and from all ones (24 items each), so the race sweep passed on both
 final netlists. The mutant draws of seed 0 held no mutant of the new term.
 The 1.0 GHz copy's RTL and testbench equal ECO 2's copy, on which ``make
 portrait-eco2-term-mutants`` caught the term dropped, narrowed to either
-ready and turned into an AND (run 040); no such run was made on the
-grade's copy.
+ready and turned into an AND (run 040). ``make grade-eco3-term-mutants``,
+added after the release commit, makes the same four mutants in copies of
+the grade's ECO 3 source and runs the race sweep at 0.833 ns on each:
+
+======================================  ==========================================
+Term in ``stop_now``, grade's copy      Race run at 0.833 ns
+======================================  ==========================================
+dropped (``1'b0``)                      caught, 4 of 36 trials failed
+``seq_ready`` alone                     caught, 1 of 36 trials failed
+``dict_ready`` alone                    caught, 1 of 36 trials failed
+``seq_ready & dict_ready``              caught, 2 of 36 trials failed
+======================================  ==========================================
 
 4. Own checks and views
 =======================
