@@ -10,7 +10,38 @@ them.
 1. Release 1.5
 ==============
 
-Release 1.5 adds ECO 3 in the base layers of the 1.0 GHz hand-off and of the 1.2 GHz grade.
+Release 1.5 is commit 22db23e. Its release run (run 048), ``make release``
+from a clean clone beside the locked limits for all seven configurations,
+had not ended when this section was written.
+
+Release 1.5 adds ECO 3, the fix of review finding E1 in the base layers of
+the 1.0 GHz hand-off and of the 1.2 GHz grade (specification, section 15).
+``seqx-eco3`` is an edit of ECO 1's routed database and ``seqx_1g2-eco3``
+of the grade's. Each adds four cells, a buffer beside each ready output's
+inverter and a NOR2 and an OA21 beside the BIST stop flop, in gaps of fill
+and decap cells that are filled again. No cell of the start is moved,
+removed or resized, taps, clock tree and chains are untouched, and eight
+nets are routed again (nine on the grade, where the router moved one
+neighbour). The ready outputs lost at most 6.3 ps of setup slack in the
+flow's timing, and 5.15 and 4.50 fF of decap capacitance went, estimates
+(run 045). Base layers change only within 1.344 and 0.450 um of the new
+cells, and metal up to M7 along the rerouted nets, so a chip that takes
+ECO 3 makes new masks up to M7 and V6 (SEQX Integration Notes, section
+13.2).
+
+The race run ``bist_race`` fails at offer cycle E+2 on the grade's released
+function at 0.833 ns and on the synthesized and final netlists of ECO 1 and
+of the grade (run 044), and passes on both ECOs' copies, synthesis and final
+netlists. ``seqx-eco3`` signed off with ``SIGNOFF PASS`` at ECO 1's +57.0 ps
+of setup and +8.2 ps of hold, and ``seqx_1g2-eco3`` at the grade's +47.7 ps
+and +9.1 ps, each with a frozen check of ports, pins, pin order, outline,
+placement, clock tree and base layers whose only exceptions are the edit's
+cells and spacers (run 046). Every hand-off view was built again from each
+ECO's layout and checked; the 1.0 GHz LEF equals ECO 1's, and the grade's
+differs from the grade's in 16 implant obstruction rectangles. The DRC draws
+of seeds 1 to 4 passed on both layouts (run 047). ``seqx-eco3`` and
+``seqx_1g2-eco3`` replace ``seqx-eco1`` and ``seqx_1g2`` as hand-offs;
+releases 1.0 to 1.3 keep erratum 13.1 and stay buildable byte for byte.
 
 2. Release 1.4
 ==============
