@@ -1140,6 +1140,23 @@ eco3-handoff: eco3
 	$(MAKE) --no-print-directory handoff $(ECO3_VARS)
 	$(call eco3_lef_compare,$(ECO3_START),$(ECO3_DIR)/handoff)
 
+# The start's timing models with the ECO's other views must fail the views
+# check, since the ready outputs' paths changed: ECO 1's and the grade's
+# released models cannot be handed off with ECO 3.
+eco3_start_models = rm -rf $(3) && mkdir -p $(3) && \
+                    for view in seqx.gds seqx.lef seqx.v seqx.spef $(HANDOFF_MODES:%=seqx_%.sdc); do \
+                      ln -s $(abspath $(2))/$$view $(3)/$$view; done && \
+                    for view in $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=seqx_$(mode)_%.lib)); do \
+                      ln -s $(abspath $(1))/$$view $(3)/$$view; done
+
+.PHONY: eco3-views-fault
+eco3-views-fault: eco-handoff eco3-handoff
+	$(call eco3_start_models,$(ECO_DIR)/handoff,$(ECO3_DIR)/handoff,$(ECO3_DIR)/start_models)
+	if $(MAKE) --no-print-directory views-check $(ECO3_VARS) HANDOFF_DIR=$(ECO3_DIR)/start_models > $(ECO3_DIR)/start_models.log 2>&1; \
+	then echo "ECO 1's models passed the views check on ECO 3's layout"; exit 1; fi
+	grep -E ' (seq_ready|dict_ready) ' $(ECO3_DIR)/start_models.log
+	grep '^VIEWS FAIL' $(ECO3_DIR)/start_models.log
+
 # The new cells and their wires over the start's placement, whole and
 # around the edit
 .PHONY: eco3-map
@@ -1292,6 +1309,15 @@ grade-eco3-signoff-release:
 grade-eco3-handoff: grade-eco3
 	$(MAKE) --no-print-directory handoff $(GRADE_ECO3_VARS)
 	$(call eco3_lef_compare,$(GRADE_ECO3_START),$(GRADE_ECO3_DIR)/handoff)
+
+.PHONY: grade-eco3-views-fault
+grade-eco3-views-fault: grade-handoff grade-eco3-handoff
+	$(call eco3_start_models,$(GRADE_DIR)/handoff,$(GRADE_ECO3_DIR)/handoff,$(GRADE_ECO3_DIR)/start_models)
+	if $(MAKE) --no-print-directory views-check $(GRADE_ECO3_VARS) HANDOFF_DIR=$(GRADE_ECO3_DIR)/start_models \
+	    > $(GRADE_ECO3_DIR)/start_models.log 2>&1; \
+	then echo "the grade's models passed the views check on its ECO 3 layout"; exit 1; fi
+	grep -E ' (seq_ready|dict_ready) ' $(GRADE_ECO3_DIR)/start_models.log
+	grep '^VIEWS FAIL' $(GRADE_ECO3_DIR)/start_models.log
 
 .PHONY: grade-eco3-map
 grade-eco3-map:

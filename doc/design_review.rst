@@ -455,11 +455,11 @@ ID    Failing case                        Severity   Fix or reason for none     
 F1    The first plan kept the released    serious    Every hand-off view is built again  ``make eco3-handoff``   fixed; both ECOs' views
       timing models. The new cells load              from each ECO's final layout and    and ``make              pass their check; the
       the ``seq_ready`` and                          checked against it. Only the LEF    grade-eco3-handoff``    1.0 GHz LEF equals ECO
-      ``dict_ready`` output paths, and               was expected to stay, and a         (run 046)               1's, the grade's differs
-      the views check compares model                 comparison of the start's and the                           in 16 implant
-      and layout at those ports within               ECO's hand-off LEF shows it.                                obstructions only
-      2 ps, so release 1.1's or 1.2's
-      Liberty would fail it on the ECO
+      ``dict_ready`` output paths, and               was expected to stay, and a         (run 046); the starts'  1's, the grade's differs
+      the views check compares model                 comparison of the start's and the   models fail the same    in 16 implant
+      and layout at those ports within               ECO's hand-off LEF shows it.        check on each ECO       obstructions only
+      2 ps, so release 1.1's or 1.2's                                                    layout (``make
+      Liberty would fail it on the ECO                                                   eco3-views-fault``)
       database and time ``dict_ready``
       early.
 F2    "Decaps stay" cannot hold: every    moderate   Each new cell takes the spacers of  the edit records and    fixed; 9 spacers taken

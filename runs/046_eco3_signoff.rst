@@ -117,6 +117,14 @@ grade's differs from the grade's in 16 implant obstruction rectangles (LVT
 and SLVT, N and P) around the two new cells that took SLVT fill; its pins,
 size and every metal obstruction are equal.
 
+``make eco3-views-fault`` and ``make grade-eco3-views-fault``, added after
+the release commit, ran the same views check on each ECO's layout with the
+start's released timing models in place of the ECO's. Both failed, as they
+must, on the ready outputs alone: on the 1.0 GHz layout ``seq_ready`` is
+6.2 ps later at SS than ECO 1's model says (12 findings), and on the grade
+``seq_ready`` and ``dict_ready`` are 4.5 and 4.6 ps later (24 findings),
+against the check's 2 ps.
+
 5. DRC
 ======
 
@@ -128,5 +136,4 @@ seeds 1 to 4 are in run 047.
 
 Power and drop rest on the macro estimates and the macros' typical-only
 views. The race sweep's request always arrives at the second edge after E
-in simulation. The views of ECO 1 and of the grade were not run against the
-ECO layouts to show that they fail the views check.
+in simulation.
