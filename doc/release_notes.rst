@@ -10,9 +10,18 @@ them.
 1. Release 1.5
 ==============
 
-Release 1.5 is commit 22db23e. Its release run (run 048), ``make release``
-from a clean clone beside the locked limits for all seven configurations,
-had not ended when this section was written.
+Release 1.5 is commit 22db23e. ``make release`` from a clean clone of it,
+beside the locked limits, rebuilt release 1.0, ECO 1, the 1.2 GHz grade, the
+portrait derivative, ECO 2 and both ECO 3 configurations from the RTL and
+ended in ``SIGNOFF PASS`` under the release bars for all seven: ``seqx``,
+``seqx-eco1``, ``seqx_1g2``, ``seqx_portrait``, ``seqx_portrait-eco2``,
+``seqx-eco3`` and ``seqx_1g2-eco3``, in the modes func, shift and bist.
+Every project check passed on the seven final layouts, the final netlists of
+the derivative, ECO 2 and both ECO 3 configurations were proved equal to
+their RTL, and the hand-off views of all seven were built and checked (run
+048, 160 minutes). The seven final DEFs equal those of runs 015, 024, 029,
+035, 039 and 045 byte for byte. Later commits add records, documents and
+two test targets.
 
 Release 1.5 adds ECO 3, the fix of review finding E1 in the base layers of
 the 1.0 GHz hand-off and of the 1.2 GHz grade (specification, section 15).

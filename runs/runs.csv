@@ -41,3 +41,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 045,5ace771,ECO 3 edits of ECO 1's and the grade's final databases (6_final),+46.4 / +38.9 (flow),0,+8.2 / +9.2 (flow),0,0,7741 / 8074,51840 / 53910,4 cells added in each (two BUFx2 one NOR2 one OA21); 9 spacers taken in each; 8 nets routed again; ready outputs lose at most 6.3 ps; base layer changes within 1.344 and 0.450 um of the new cells (run 045)
 046,5ace771,sign-off of seqx-eco3 (whole; SIGNOFF PASS; --record) and seqx_1g2-eco3 (28 checks pass; coverage run again alone and passes; --record),+57.0 / +47.7,0,+8.2 / +9.1,0,0,7741 / 8074,51840 / 53910,frozen ports pins pin_order outline placement clock_tree base_layers with the edit's cells as exceptions; cells added 4 moved resized removed 0; own checks equivalence and hand-off views pass; LEF of seqx-eco3 unchanged (run 046)
 047,5ace771,DRC of both ECO 3 layouts on draws 1 to 4 (layouts of run 045),,,,,0,,,eight draws of 114 windows each pass with no judged marker; only V5.M6.AUX.2 moves by one or two markers against the starts' draws (runs 025 and 030) (run 047)
+048,22db23e,release 1.5 (make release; SIGNOFF PASS with --release for seqx seqx-eco1 seqx_1g2 seqx_portrait seqx_portrait-eco2 seqx-eco3 and seqx_1g2-eco3),+57.0 / +47.7 (ECO 3),0,+8.2 / +9.1 (ECO 3),0,0,7741 / 8074,51840 / 53910,release 1.5: all seven configurations pass the release bars and the record; own checks equivalence and hand-off views pass; layouts equal to runs 015 024 029 035 039 and 045 (run 048)
