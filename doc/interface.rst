@@ -10,7 +10,8 @@ Every port of ``seqx`` is listed below with its direction, width, clock,
 sampling edge, budget and meaning. Ports of the ``clk`` domain are sampled and
 launched on the rising edge of ``clk``. A valid/ready port transfers at a
 rising edge at which both signals are high, and a transfer there is said to be
-accepted in the cycle that the edge ends. Budgets are input and output delays
+accepted in the cycle that the edge ends. On the sequence and literal ports a
+valid may fall before its transfer. Budgets are input and output delays
 counted from the mean clock arrival at the port registers. Every ready output
 is driven from a flop, and every ready output is low while the logic behind
 its port is in reset.
@@ -101,9 +102,10 @@ and the next one. Once it has accepted the ``lit_last`` beats of both,
 ``lit_ready`` stays low until the engine has passed the end of the first of
 them, a few cycles before that frame's ``m_axis_tlast`` beat. ``lit_ready`` is
 also low while the 128-line literal buffer has no free line, and during a BIST
-request except for beats of a started frame (section 4.3). How early the
-literals must arrive for the latency bound is given in SEQX Sequence Execution
-Engine, section 4.5.
+request except for beats of a started frame (section 4.3). A line is free once
+the aligner has fetched it, so up to 130 beats are accepted ahead of the
+passes. How early the literals must arrive for the latency bound is given in
+SEQX Sequence Execution Engine, section 4.5.
 
 2.4 Dictionary load
 ~~~~~~~~~~~~~~~~~~~
@@ -143,8 +145,9 @@ sequences from the next cycle on, so no further frame starts. Let T be the
 cycle in which the ``m_axis_tlast`` beat is transferred of the last frame
 whose first sequence was accepted by the first cycle of the offer.
 ``dict_ready`` is then high in cycle T + 2, and the first line is accepted
-in that cycle. With no frame started, ``dict_ready`` rises two cycles after
-the offer begins.
+in that cycle. With no frame running and no first sequence waiting,
+``dict_ready`` is already high, and the first line is accepted in the first
+cycle of the offer.
 
 2.5 Output stream
 ~~~~~~~~~~~~~~~~~
@@ -261,10 +264,10 @@ Offset   Name            Access  Reset         Fields
 0x030    SNAPSHOT_COUNT  RO      0x0000_0000   snapshots taken since the APB reset
 =======  ==============  ======  ============  =================================================
 
-Unused bits read 0 and ignore writes. A write to DICT_LENGTH above 16,384
-stores 16,384. A read of any other address returns 0 with ``apb_pslverr`` set.
-A write to a read-only or unmapped address sets ``apb_pslverr`` and has no
-effect.
+Unused bits read 0 and ignore writes. A write to DICT_LENGTH of any 32-bit
+value above 16,384 stores 16,384. A read of any other address returns 0 with
+``apb_pslverr`` set. A write to a read-only or unmapped address sets
+``apb_pslverr`` and has no effect.
 
 3.2 COMMIT
 ~~~~~~~~~~
@@ -278,23 +281,28 @@ Bit    Access      Meaning
 0      write 1     request a commit of the five configuration registers
 0      read        a commit is pending or in progress
 1      write 1     with bit 0: clear the core's sticky errors and counters at the commit
-1      read        a commit has completed and the core holds the current register values
+1      read        a commit has completed and the five registers equal the values that it
+                   carried
 =====  ==========  ======================================================================
 
-A commit takes the register values when its request starts and carries them
-to the core, which takes the set only while idle, with no frame running, no
-first sequence waiting and no dictionary load in progress. A running frame
-keeps the set that it latched when its first sequence left the skid register.
-The request reaches the core one ``apb_pclk`` cycle after the COMMIT write
-and two or three ``clk`` cycles later. From the next cycle on ``seq_ready`` is
-low to first sequences until the set is taken. With T the cycle in which the
+A commit takes the register values when its request starts and carries them to
+the core, which takes the set only while idle, with no frame running, no first
+sequence waiting and no dictionary load in progress. A running frame keeps the
+set that it latched when its first sequence left the skid register. The
+request reaches the core one ``apb_pclk`` cycle after the COMMIT write and two
+or three ``clk`` cycles later. From the next cycle on ``seq_ready`` is low to
+first sequences until the set is taken. With T the cycle in which the
 ``m_axis_tlast`` beat is transferred of the last frame whose first sequence
 was accepted by the cycle in which the request reached the core, the core
-takes the set in cycle T + 1 and holds it from T + 2. COMMIT bit 0 clears
-about three ``apb_pclk`` cycles later, when the acknowledge has crossed back.
-A commit also starts by itself after ``apb_presetn`` (with the defaults) and
-after ``rst_n`` (with the current registers). COMMIT therefore reads 0x1
-after ``apb_presetn`` until the default commit completes, and 0x2 after it.
+takes the set in cycle T + 1 and holds it from T + 2. ``seq_ready`` rises for
+first sequences two cycles after the cycle in which the core takes the set, so
+a first sequence is accepted in cycle T + 3 at the earliest. COMMIT bit 0
+clears about three ``apb_pclk`` cycles later, when the acknowledge has crossed
+back. A commit also starts by itself after ``apb_presetn`` (with the defaults)
+and after ``rst_n`` (with the current registers). COMMIT therefore reads 0x1
+after ``apb_presetn`` until the default commit completes, and 0x2 after it. A
+commit that completes around ``rst_n`` can be followed by the automatic one,
+so COMMIT can read 0x2, then 0x1, then 0x2.
 
 3.3 STATUS and ERRORS
 ~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +367,8 @@ Code     Instruction     DR      Purpose
 
 Every data register is shifted least significant bit first. The BIST control
 register takes effect at Update-DR, and is cleared by ``trst_n`` and in
-Test-Logic-Reset. Its fields are listed below.
+Test-Logic-Reset. At Capture-DR it captures its current value. Its fields are
+listed below.
 
 ======  ==========  ==========================================================
 Bits    Field       Meaning
@@ -411,17 +420,21 @@ The BIST controller starts a run when it is idle and sees start and the grant
 both high after a cycle in which either was low. It takes the select field
 four ``clk`` cycles after the start, so that every select bit has crossed, and
 a change of select during a run applies to the next run. The March C- run
-covers the selected macros at ``clk`` speed. At its end done rises, and it
-stays high until start falls, so a further run needs start to fall and rise
-again. A run stops without done when start or the grant falls before it ends.
-Done and fail are read through MBIST_STATUS only after done is seen.
+covers the selected macros at ``clk`` speed. A run takes the same number of
+cycles whatever the select, and a run with no macro selected ends with done
+and no fail bit. At its end done rises, and it stays high until start falls,
+so a further run needs start to fall and rise again. A run stops without done
+when start or the grant falls before it ends. Done and fail are read through
+MBIST_STATUS only after done is seen.
 
 Any other instruction, or ``trst_n``, drops the request. A run in progress
 stops, and the core releases the macros. After a grant the core also empties
 the literal buffer, discarding literal beats accepted before the request, and
 marks the dictionary not loaded. The sender must then offer the next frame's
 literals again. A request that drops before the grant leaves the literal
-buffer and the dictionary as they were.
+buffer and the dictionary as they were. Apart from ``trst_n`` and the
+workaround of erratum 13.1, the request must be held until MBIST_STATUS shows
+the grant.
 
 ------------------
 5. Reset behaviour
@@ -526,7 +539,8 @@ Load while a first sequence waits      ``dict_ready`` is low until that frame's 
 APB write during a frame               The register changes at once and reads back. The core is not
                                        affected until a later commit.
 APB write during a commit              The commit carries the values taken at its start. COMMIT bit 1
-                                       then reads 0, and a further commit is needed.
+                                       then reads 0 if the write changed a value, and a further commit
+                                       is needed.
 COMMIT write during a commit           A second commit follows the first one.
 Commit and frame start together        The core takes a set only while no first sequence waits, so a
                                        set taken at the edge that accepts a first sequence applies to
