@@ -22,9 +22,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The macros have a typical view only, so they carry 10% in place of 5%.
+# The macros have a typical view only, so their delays and setup checks
+# carry 10% in place of 5%. Their hold check keeps the view's own value,
+# since an early derate on a check would ease it.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
 
 # =============================================================================
 # Mode
