@@ -288,37 +288,24 @@ OWN_CHECKS       := slvt-share floorplan-check scan-shift reset-x bist-gate cloc
 slvt-share: finish
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST) --lef $(SC_LEF) $(MACRO_LEF) --lib $(LIB_SS) --max 32
 
-# Release 1.0, ECO 1, the 1.2 GHz grade, the portrait derivative and its
-# ECO 2, and ECO 3 on ECO 1 and on the grade, each with the sign-off command
-# and its own checks, and the hand-off views of all but release 1.0 with
-# their checks
+# The three hand-offs of release 1.6, each with the sign-off command, its own
+# checks, equivalence and hand-off views. Release 1.0 and the derivative of
+# release 1.3 are built as the frozen checks' references for pins and outline.
 .PHONY: signoff
-signoff: gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check portrait portrait-bumps-check \
-         portrait-eco2 eco3 eco3-cells-check grade-eco3 grade-eco3-cells-check
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
-	$(MAKE) --no-print-directory grade-handoff || status=1; \
-	$(SIGNOFF) run $(PORTRAIT_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory portrait-own-checks || status=1; \
-	$(MAKE) --no-print-directory portrait-equiv || status=1; \
-	$(MAKE) --no-print-directory portrait-handoff || status=1; \
-	$(SIGNOFF) run $(ECO2_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory portrait-eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory portrait-eco2-equiv || status=1; \
-	$(MAKE) --no-print-directory portrait-eco2-handoff || status=1; \
-	$(SIGNOFF) run $(ECO3_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco3-equiv || status=1; \
-	$(MAKE) --no-print-directory eco3-handoff || status=1; \
-	$(SIGNOFF) run $(GRADE_ECO3_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory grade-eco3-own-checks || status=1; \
-	$(MAKE) --no-print-directory grade-eco3-equiv || status=1; \
-	$(MAKE) --no-print-directory grade-eco3-handoff || status=1; \
+signoff: rev2 rev2-bumps-check grade-rev2 grade-rev2-bumps-check portrait-rev2 portrait-rev2-bumps-check \
+         power-views gds portrait
+	status=0; $(SIGNOFF) run $(REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory rev2-own-checks || status=1; \
+	$(MAKE) --no-print-directory rev2-equiv || status=1; \
+	$(MAKE) --no-print-directory rev2-handoff || status=1; \
+	$(SIGNOFF) run $(GRADE_REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-rev2-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-rev2-equiv || status=1; \
+	$(MAKE) --no-print-directory grade-rev2-handoff || status=1; \
+	$(SIGNOFF) run $(PORTRAIT_REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-rev2-own-checks || status=1; \
+	$(MAKE) --no-print-directory portrait-rev2-equiv || status=1; \
+	$(MAKE) --no-print-directory portrait-rev2-handoff || status=1; \
 	exit $$status
 
 .PHONY: own-checks
@@ -1331,6 +1318,308 @@ grade-eco3-ir-maps:
 	$(MAKE) --no-print-directory ir-maps $(GRADE_ECO3_VARS)
 
 # =============================================================================
+# Release 1.6: new layouts of the three hand-offs
+# =============================================================================
+
+# Each hand-off is laid out again from its RTL with the literal overrun and
+# snapshot fixes of eco/rev2/ on top of its released function: the 1.0 GHz
+# block (seqx-rev2) and the derivative (seqx_portrait-rev2) on ECO 1's and
+# ECO 2's patches, the grade (seqx_1g2-rev2) on its own and ECO 2's. The
+# grade's pass loop and literal stage differ, so it takes its own overrun
+# fix from grade/seqx_1g2/rev2/. Every layout runs the full flow of its
+# configuration, with no ECO stage.
+REV2             := rev2
+REV2_FIX         := $(sort $(wildcard eco/$(REV2)/*.patch))
+REV2_TESTS       := $(sort $(wildcard eco/$(REV2)/*_test.patch))
+GRADE_REV2_FIX   := $(filter-out eco/$(REV2)/f1_literal_overrun.patch,$(REV2_FIX)) \
+                    $(sort $(wildcard grade/$(GRADE)/$(REV2)/*.patch))
+
+# The released functions that the fixes go on
+REV2_BASE        := $(ECO_PATCHES) $(ECO3_FIX)
+GRADE_REV2_BASE  := $(GRADE_PATCHES) $(ECO3_FIX)
+
+# The runs that show each fault: the overrun run and the snapshot run, with
+# the test patches alone on a released function, must fail.
+REV2_FAULT_RUNS  := lit_overrun snapshot_bracket
+
+# What a release and the sign-off target build before their checks
+RELEASE_BUILD    := rev2 rev2-bumps-check grade-rev2 grade-rev2-bumps-check portrait-rev2 portrait-rev2-bumps-check \
+                    power-views gds portrait
+
+# $(call rev2_before,BASE_PATCHES,DESIGN_OPTIONS,FOLDER,PERIOD): the test
+# patches alone on a released function; passes only when every fault run
+# fails
+rev2_before       = $(call source_copy,$(3)/source,$(1) $(REV2_TESTS),$(2)) && \
+                    $(MAKE) --no-print-directory $(3)/bench/obj/V$(BENCH_TOP) BUILD_DIR=$(3) \
+                        RTL_FILES="$$(echo $(3)/source/rtl/*.sv)" BENCH_FILES="$$(echo $(3)/source/tb/*.sv)" \
+                        BENCH_INCLUDE=$(3)/source/tb > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }; \
+                    status=0; for run in $(REV2_FAULT_RUNS); do \
+                      $(3)/bench/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(4) $(VERILATOR_RUN) > $(3)/$$run.log 2>&1 || true; \
+                      if grep -q '^BENCH PASS' $(3)/$$run.log; then \
+                        echo "$$run on the released function at $(4) ns: passed, but must fail"; status=1; \
+                      else echo "$$run on the released function at $(4) ns: fails, as it must:"; \
+                        grep -m 1 'BENCH FAIL' $(3)/$$run.log | cut -c1-200; fi; \
+                    done; exit $$status
+
+# -----------------------------------------------------------------------------
+# seqx-rev2: the 1.0 GHz hand-off
+# -----------------------------------------------------------------------------
+
+REV2_DIR         := build/$(DESIGN)_$(REV2)
+REV2_SOURCE      := $(REV2_DIR)/source
+REV2_PATCHES     := $(REV2_BASE) $(REV2_FIX)
+REV2_CONFIG      := signoff/$(DESIGN)_$(REV2).toml
+REV2_NAME        := $(DESIGN)-$(REV2)
+
+REV2_VARS         = BUILD_DIR=$(REV2_DIR) SIGNOFF_CONFIG='$(REV2_CONFIG)' \
+                    RTL_FILES='$$(sort $$(wildcard $(REV2_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(REV2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(REV2_SOURCE)/tb \
+                    BENCH_DESIGN=$(REV2_SOURCE)/design.json \
+                    IMAGE_PREFIX=$(DESIGN)_$(REV2)_ \
+                    IR_RUN=$(SIGNOFF_OUT)/$(REV2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(REV2_NAME) \
+                    IR_TABLES_DIR=doc/ir_report/$(DESIGN)_$(REV2) IR_IMAGE_PREFIX=$(DESIGN)_$(REV2)_
+
+.PHONY: rev2-source
+rev2-source:
+	@$(call source_copy,$(REV2_SOURCE),$(REV2_PATCHES),)
+
+REV2_STAGES      := synth floorplan pdn scan place cts route finish gds images
+
+.PHONY: $(addprefix rev2-,$(REV2_STAGES))
+$(addprefix rev2-,$(REV2_STAGES)): rev2-%: rev2-source
+	$(MAKE) --no-print-directory $* $(REV2_VARS)
+
+.PHONY: rev2
+rev2: rev2-gds
+
+.PHONY: rev2-before
+rev2-before:
+	@$(call rev2_before,$(REV2_BASE),,$(REV2_DIR)_before,$(BENCH_PERIOD))
+
+.PHONY: rev2-bench
+rev2-bench: rev2-source
+	$(MAKE) --no-print-directory bench $(REV2_VARS)
+
+.PHONY: rev2-function
+rev2-function: rev2-source
+	$(SIGNOFF) run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(REV2_NAME)-function
+
+# The placed netlist, for CI, and the final one against the patched RTL
+.PHONY: rev2-equiv-place rev2-equiv
+rev2-equiv-place: rev2-place
+	$(MAKE) --no-print-directory equiv $(REV2_VARS) EQUIV_DIR=$(REV2_DIR)/equiv_place
+
+rev2-equiv: rev2
+	$(MAKE) --no-print-directory equiv $(REV2_VARS) PLACED_NETLIST=$(REV2_DIR)/layout/6_final.v
+
+.PHONY: rev2-early
+rev2-early: rev2-place power-views
+	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_DIR)/layout/4_place.def
+
+.PHONY: rev2-floorplan-check
+rev2-floorplan-check: rev2-place
+	$(MAKE) --no-print-directory floorplan-check $(REV2_VARS)
+
+.PHONY: rev2-bumps-check
+rev2-bumps-check: rev2-pdn
+	$(MAKE) --no-print-directory bumps-check $(REV2_VARS)
+
+REV2_OWN_CHECKS  := rev2-before slvt-share floorplan-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: rev2-own-checks
+rev2-own-checks:
+	$(MAKE) --no-print-directory own-checks $(REV2_VARS) OWN_CHECKS="$(REV2_OWN_CHECKS)" \
+	    RESET_NETLIST=$(REV2_DIR)/layout/6_final.v
+
+.PHONY: rev2-signoff rev2-signoff-release
+rev2-signoff: rev2 rev2-bumps-check power-views gds
+	status=0; $(SIGNOFF) run $(REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory rev2-own-checks || status=1; \
+	exit $$status
+
+rev2-signoff-release:
+	$(SIGNOFF) run $(REV2_CONFIG) --release
+
+.PHONY: rev2-handoff
+rev2-handoff: rev2
+	$(MAKE) --no-print-directory handoff $(REV2_VARS)
+
+.PHONY: rev2-ir-maps
+rev2-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(REV2_VARS)
+
+# -----------------------------------------------------------------------------
+# seqx_1g2-rev2: the 1.2 GHz grade
+# -----------------------------------------------------------------------------
+
+GRADE_REV2       := $(GRADE)_$(REV2)
+GRADE_REV2_DIR   := build/$(GRADE_REV2)
+GRADE_REV2_SOURCE := $(GRADE_REV2_DIR)/source
+GRADE_REV2_PATCHES := $(GRADE_REV2_BASE) $(GRADE_REV2_FIX)
+GRADE_REV2_CONFIG := signoff/$(GRADE_REV2).toml
+GRADE_REV2_NAME  := $(GRADE)-$(REV2)
+
+# The grade takes the outline, pins and macro places of the 1.0 GHz
+# hand-off's floorplan.
+GRADE_REV2_VARS   = BUILD_DIR=$(GRADE_REV2_DIR) SIGNOFF_CONFIG='$(GRADE_REV2_CONFIG)' LIMITS_FILE=signoff/$(GRADE).limits.toml \
+                    RTL_FILES='$$(sort $$(wildcard $(GRADE_REV2_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(GRADE_REV2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(GRADE_REV2_SOURCE)/tb \
+                    BENCH_DESIGN=$(GRADE_REV2_SOURCE)/design.json \
+                    BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+                    MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
+                    IMAGE_PREFIX=$(GRADE_REV2)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
+                    FLOORPLAN_REFERENCE=$(REV2_DIR)/layout/1_floorplan.def \
+                    IR_RUN=$(SIGNOFF_OUT)/$(GRADE_REV2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE_REV2_NAME) \
+                    IR_TABLES_DIR=doc/ir_report/$(GRADE_REV2) IR_IMAGE_PREFIX=$(GRADE_REV2)_
+
+.PHONY: grade-rev2-source
+grade-rev2-source:
+	@$(call source_copy,$(GRADE_REV2_SOURCE),$(GRADE_REV2_PATCHES),$(GRADE_DESIGN))
+
+.PHONY: $(addprefix grade-rev2-,$(REV2_STAGES))
+$(addprefix grade-rev2-,$(REV2_STAGES)): grade-rev2-%: grade-rev2-source
+	$(MAKE) --no-print-directory rev2-floorplan
+	$(MAKE) --no-print-directory $* $(GRADE_REV2_VARS)
+
+.PHONY: grade-rev2
+grade-rev2: grade-rev2-gds
+
+.PHONY: grade-rev2-before
+grade-rev2-before:
+	@$(call rev2_before,$(GRADE_REV2_BASE),$(GRADE_DESIGN),$(GRADE_REV2_DIR)_before,$(GRADE_PERIOD_NS))
+
+.PHONY: grade-rev2-bench
+grade-rev2-bench: grade-rev2-source
+	$(MAKE) --no-print-directory bench $(GRADE_REV2_VARS)
+
+.PHONY: grade-rev2-function
+grade-rev2-function: grade-rev2-source
+	$(SIGNOFF) run $(GRADE_REV2_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE_REV2_NAME)-function
+
+.PHONY: grade-rev2-port-gates
+grade-rev2-port-gates: grade-rev2-synth
+	$(MAKE) --no-print-directory port-gates $(GRADE_REV2_VARS)
+
+.PHONY: grade-rev2-equiv
+grade-rev2-equiv: grade-rev2
+	$(MAKE) --no-print-directory equiv $(GRADE_REV2_VARS) PLACED_NETLIST=$(GRADE_REV2_DIR)/layout/6_final.v
+
+.PHONY: grade-rev2-bumps-check
+grade-rev2-bumps-check: grade-rev2-pdn
+	$(MAKE) --no-print-directory bumps-check $(GRADE_REV2_VARS)
+
+GRADE_REV2_OWN_CHECKS := grade-rev2-before port-gates slvt-share floorplan-check scan-shift reset-x bist-gate clock-report \
+                    ir-report
+
+.PHONY: grade-rev2-own-checks
+grade-rev2-own-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_REV2_VARS) OWN_CHECKS="$(GRADE_REV2_OWN_CHECKS)" \
+	    RESET_NETLIST=$(GRADE_REV2_DIR)/layout/6_final.v PORT_GATE_NETLIST=$(GRADE_REV2_DIR)/layout/6_final.v
+
+.PHONY: grade-rev2-signoff grade-rev2-signoff-release
+grade-rev2-signoff: grade-rev2 grade-rev2-bumps-check power-views gds
+	status=0; $(SIGNOFF) run $(GRADE_REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory grade-rev2-own-checks || status=1; \
+	exit $$status
+
+grade-rev2-signoff-release:
+	$(SIGNOFF) run $(GRADE_REV2_CONFIG) --release
+
+.PHONY: grade-rev2-handoff
+grade-rev2-handoff: grade-rev2
+	$(MAKE) --no-print-directory handoff $(GRADE_REV2_VARS)
+
+.PHONY: grade-rev2-ir-maps
+grade-rev2-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(GRADE_REV2_VARS)
+
+# -----------------------------------------------------------------------------
+# seqx_portrait-rev2: the derivative
+# -----------------------------------------------------------------------------
+
+PORTRAIT_REV2    := $(PORTRAIT)_$(REV2)
+PORTRAIT_REV2_DIR := build/$(PORTRAIT_REV2)
+PORTRAIT_REV2_SOURCE := $(PORTRAIT_REV2_DIR)/source
+PORTRAIT_REV2_PATCHES := $(ECO2_PATCHES) $(REV2_FIX)
+PORTRAIT_REV2_CONFIG := signoff/$(PORTRAIT_REV2).toml
+PORTRAIT_REV2_NAME := $(PORTRAIT)-$(REV2)
+
+PORTRAIT_REV2_VARS = BUILD_DIR=$(PORTRAIT_REV2_DIR) SIGNOFF_CONFIG='$(PORTRAIT_REV2_CONFIG)' \
+                    LIMITS_FILE=signoff/$(PORTRAIT).limits.toml \
+                    RTL_FILES='$$(sort $$(wildcard $(PORTRAIT_REV2_SOURCE)/rtl/*.sv))' \
+                    BENCH_FILES='$$(sort $$(wildcard $(PORTRAIT_REV2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(PORTRAIT_REV2_SOURCE)/tb \
+                    BENCH_DESIGN=$(PORTRAIT_REV2_SOURCE)/design.json \
+                    FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
+                    IMAGE_PREFIX=$(PORTRAIT_REV2)_ \
+                    IR_RUN=$(SIGNOFF_OUT)/$(PORTRAIT_REV2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(PORTRAIT_REV2_NAME) \
+                    IR_TABLES_DIR=doc/ir_report/$(PORTRAIT_REV2) IR_IMAGE_PREFIX=$(PORTRAIT_REV2)_
+
+.PHONY: portrait-rev2-source
+portrait-rev2-source:
+	@$(call source_copy,$(PORTRAIT_REV2_SOURCE),$(PORTRAIT_REV2_PATCHES),$(PORTRAIT_DESIGN))
+
+.PHONY: $(addprefix portrait-rev2-,$(REV2_STAGES))
+$(addprefix portrait-rev2-,$(REV2_STAGES)): portrait-rev2-%: portrait-rev2-source
+	$(MAKE) --no-print-directory $* $(PORTRAIT_REV2_VARS)
+
+.PHONY: portrait-rev2
+portrait-rev2: portrait-rev2-gds
+
+.PHONY: portrait-rev2-bench
+portrait-rev2-bench: portrait-rev2-source
+	$(MAKE) --no-print-directory bench $(PORTRAIT_REV2_VARS)
+
+.PHONY: portrait-rev2-function
+portrait-rev2-function: portrait-rev2-source
+	$(SIGNOFF) run $(PORTRAIT_REV2_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$(PORTRAIT_REV2_NAME)-function
+
+.PHONY: portrait-rev2-equiv
+portrait-rev2-equiv: portrait-rev2
+	$(MAKE) --no-print-directory equiv $(PORTRAIT_REV2_VARS) PLACED_NETLIST=$(PORTRAIT_REV2_DIR)/layout/6_final.v
+
+.PHONY: portrait-rev2-bumps-check
+portrait-rev2-bumps-check: portrait-rev2-pdn
+	$(MAKE) --no-print-directory bumps-check $(PORTRAIT_REV2_VARS)
+
+.PHONY: portrait-rev2-floorplan-check
+portrait-rev2-floorplan-check: portrait-rev2-place
+	$(MAKE) --no-print-directory floorplan-check $(PORTRAIT_REV2_VARS)
+
+# The derivative's layout checks on faulty copies of its placed layout
+.PHONY: portrait-rev2-check-faults
+portrait-rev2-check-faults: portrait-rev2-place
+	$(PYTHON) tests/spares/spare_cases.py $(PORTRAIT_REV2_DIR)/layout/3_scan.def --final $(PORTRAIT_REV2_DIR)/layout/4_place.def \
+	    --settings $(PORTRAIT_FLOW_DIR)/settings.tcl
+	$(PYTHON) tests/floorplan/m7_band_cases.py $(PORTRAIT_REV2_DIR)/layout/4_place.def --settings $(PORTRAIT_FLOW_DIR)/settings.tcl
+	$(PYTHON) tests/views/extra_band_cases.py $(PORTRAIT_REV2_DIR)/layout/4_place.def --band-period $(M7_BAND_PERIOD) \
+	    --band $(M7_BAND) --extra-band $(PORTRAIT_EXTRA_BAND)
+
+PORTRAIT_REV2_OWN_CHECKS := rev2-before slvt-share floorplan-check spare-check scan-shift reset-x bist-gate clock-report ir-report
+
+.PHONY: portrait-rev2-own-checks
+portrait-rev2-own-checks:
+	$(MAKE) --no-print-directory own-checks $(PORTRAIT_REV2_VARS) OWN_CHECKS="$(PORTRAIT_REV2_OWN_CHECKS)" \
+	    RESET_NETLIST=$(PORTRAIT_REV2_DIR)/layout/6_final.v
+
+.PHONY: portrait-rev2-signoff portrait-rev2-signoff-release
+portrait-rev2-signoff: portrait-rev2 portrait-rev2-bumps-check power-views portrait
+	status=0; $(SIGNOFF) run $(PORTRAIT_REV2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory portrait-rev2-own-checks || status=1; \
+	exit $$status
+
+portrait-rev2-signoff-release:
+	$(SIGNOFF) run $(PORTRAIT_REV2_CONFIG) --release
+
+.PHONY: portrait-rev2-handoff
+portrait-rev2-handoff: portrait-rev2
+	$(MAKE) --no-print-directory handoff $(PORTRAIT_REV2_VARS)
+
+.PHONY: portrait-rev2-ir-maps
+portrait-rev2-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(PORTRAIT_REV2_VARS)
+
+# =============================================================================
 # Release
 # =============================================================================
 
@@ -1338,12 +1627,9 @@ grade-eco3-ir-maps:
 # wildcard could pick up, and an empty build folder. The layout is built from
 # the RTL, then each step below runs, even after one fails, and any failure
 # fails the release.
-RELEASE_STEPS    := signoff-release own-checks handoff eco-signoff-release eco-own-checks eco-handoff \
-                    grade-signoff-release grade-own-checks grade-handoff \
-                    portrait-signoff-release portrait-own-checks portrait-equiv portrait-handoff \
-                    portrait-eco2-signoff-release portrait-eco2-own-checks portrait-eco2-equiv portrait-eco2-handoff \
-                    eco3-signoff-release eco3-own-checks eco3-equiv eco3-handoff \
-                    grade-eco3-signoff-release grade-eco3-own-checks grade-eco3-equiv grade-eco3-handoff
+RELEASE_STEPS    := rev2-signoff-release rev2-own-checks rev2-equiv rev2-handoff \
+                    grade-rev2-signoff-release grade-rev2-own-checks grade-rev2-equiv grade-rev2-handoff \
+                    portrait-rev2-signoff-release portrait-rev2-own-checks portrait-rev2-equiv portrait-rev2-handoff
 
 .PHONY: release
 release:
@@ -1351,9 +1637,7 @@ release:
 	  || { git status --short; echo "release: commit or remove these files first"; exit 1; }
 	$(MAKE) --no-print-directory clean
 	status=0; \
-	$(MAKE) --no-print-directory gds bumps-check power-views eco eco-exceptions-check grade grade-bumps-check \
-	    portrait portrait-bumps-check portrait-eco2 eco3 eco3-cells-check grade-eco3 grade-eco3-cells-check \
-	    || { echo "release: build failed"; status=1; }; \
+	$(MAKE) --no-print-directory $(RELEASE_BUILD) || { echo "release: build failed"; status=1; }; \
 	for step in $(RELEASE_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
 	done; \
@@ -1375,4 +1659,5 @@ validate:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(PORTRAIT_DIR) $(ECO2_DIR) $(ECO2_BEFORE) \
-	    $(ECO3_DIR) $(ECO3_BEFORE) $(GRADE_ECO3_DIR) $(GRADE_ECO3_BEFORE) $(SIGNOFF_OUT)
+	    $(ECO3_DIR) $(ECO3_BEFORE) $(GRADE_ECO3_DIR) $(GRADE_ECO3_BEFORE) \
+	    $(REV2_DIR) $(REV2_DIR)_before $(GRADE_REV2_DIR) $(GRADE_REV2_DIR)_before $(PORTRAIT_REV2_DIR) $(SIGNOFF_OUT)

@@ -464,6 +464,9 @@ Configuration               Release    Erratum
                                        ECO 3
 ``seqx_1g2-eco3``           1.5        fixed in the base layers by
                                        ECO 3
+``seqx-rev2``               1.6        fixed in the RTL
+``seqx_1g2-rev2``           1.6        fixed in the RTL
+``seqx_portrait-rev2``      1.6        fixed in the RTL
 ==========================  =========  ==============================
 
 The chip sees one of two outcomes. After a first sequence, ``lit_ready``
@@ -565,6 +568,59 @@ SLVT                unchanged               3 / 5
 LVT                 9 / 9                   5 / 4
 BOUNDARY            9 / 9                   8 / 9
 ==================  ======================  ======================
+
+13.3 Literals left over beyond the literal buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.5 a frame whose sequences are all executed while more
+than the literal buffer's 130 lines of its literals are still unused never
+ends. The buffer frees a line only when a pass fetches it or when the frame
+ends, and the frame ends only after its ``lit_last`` beat, so ``lit_ready``
+stays low, ``m_axis_tlast`` never comes and no later frame starts until
+``rst_n``. A frame with a smaller surplus ends correctly with LIT_OVERRUN.
+The configurations below carry the erratum.
+
+==========================  =========  ==============================
+Configuration               Release    Erratum
+==========================  =========  ==============================
+``seqx``                    1.0        present
+``seqx-eco1``               1.1        present
+``seqx_1g2``                1.2        present
+``seqx_portrait``           1.3        present
+``seqx_portrait-eco2``      1.4        present
+``seqx-eco3``               1.5        present
+``seqx_1g2-eco3``           1.5        present
+``seqx-rev2``               1.6        fixed in the RTL
+``seqx_1g2-rev2``           1.6        fixed in the RTL
+``seqx_portrait-rev2``      1.6        fixed in the RTL
+==========================  =========  ==============================
+
+The workaround is for the literal sender to end each frame's literal stream
+with its ``lit_last`` beat no more than 130 beats after the last literal
+byte that the frame's sequences use, for example by cutting the stream short
+with ``lit_last`` when the sequence decoder stops at a corrupt block. The
+engine then flags LIT_OVERRUN as specified. Otherwise only ``rst_n``
+recovers the engine. The fault is shown by the testbench run ``lit_overrun``
+of ``eco/rev2/f1_literal_overrun_test.patch``, which hangs on the released
+functions (run 049) and passes on release 1.6 (runs 049 and 051).
+
+13.4 Snapshots too frequent for a coherent read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.5 the APB side requests a new status snapshot as soon
+as the previous handshake ends, so a snapshot replaces STATUS, ERRORS,
+FRAMES and ERROR_FRAMES every 6 ``apb_pclk`` cycles. Two SNAPSHOT_COUNT
+reads around even one other register are sampled 4 cycles apart, so a
+bracket of two or more registers never reads one snapshot. The
+configurations of the table in section 13.3 carry this erratum in the same
+way, and release 1.6 fixes it in the RTL (Ports and Registers, section 3.3).
+
+The workaround is to bracket one register at a time with SNAPSHOT_COUNT
+reads and to repeat the bracket until the two counts agree, which happens
+for about one start phase in three. Values of several registers then come
+from different snapshots. The fault is shown by the testbench run
+``snapshot_bracket`` of ``eco/rev2/f2_snapshot_bracket_test.patch``, in which
+no bracket of 200 agreed on the released functions (run 049).
 
 ----------------
 14. Known limits

@@ -327,11 +327,16 @@ ERRORS    5      DICT_MISSING
 ========  =====  =========================================================================
 
 STATUS, ERRORS, FRAMES and ERROR_FRAMES come from one snapshot, taken by the
-core at one ``clk`` edge and carried to the APB side by a handshake that
-repeats without pause. A new snapshot replaces all four registers at one
-``apb_pclk`` edge and increments SNAPSHOT_COUNT. Snapshots follow each other
-at most 16 ``apb_pclk`` cycles apart while both clocks run and neither side is
-in reset. The sticky error bits and the two counters are cleared by ``rst_n``
+core at one ``clk`` edge and carried to the APB side by a handshake. The APB
+side requests a snapshot every 16 ``apb_pclk`` cycles, and the handshake ends
+within five, so snapshots follow each other exactly 16 ``apb_pclk`` cycles
+apart while both clocks run and neither side is in reset. A new snapshot
+replaces all four registers at one ``apb_pclk`` edge and increments
+SNAPSHOT_COUNT. Read data is registered in the setup phase, so the first and
+last reads of six back-to-back accesses are sampled 10 cycles apart, and a
+reader that brackets the other four snapshot registers with SNAPSHOT_COUNT
+finds the two counts equal for 6 of every 16 start phases (10 of 16 for a
+bracket of two registers). The sticky error bits and the two counters are cleared by ``rst_n``
 and by a commit with COMMIT bit 1.
 
 The core registers each error and each ``m_axis_tlast`` transfer once before

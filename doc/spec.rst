@@ -620,7 +620,7 @@ Signals                         Direction            Means
 ==============================  ===================  ==============================================
 Configuration set               apb_pclk to clk      four-phase handshake, data held stable while
                                                      the request is high
-Status, errors, counters        clk to apb_pclk      continuous snapshot handshake
+Status, errors, counters        clk to apb_pclk      snapshot handshake every 16 cycles
 BIST request, start, select     tck to clk           levels through two-flop synchronizers, held
                                                      stable while they cross
 BIST grant, busy, done, fail    clk to tck           levels through two-flop synchronizers, fail
@@ -964,6 +964,12 @@ select, the queue-hit select and the wire to the read register. P4 keeps
 1000 - 30 - 70 - 55 = 845 ps from its flops, through the bank and BIST
 selects, to the far end of the macro's pin edge, where the address and
 control pins sit.
+
+Every mode file derates the macros' delays by 10% early and late and their
+setup checks by 10% late. The hold check at the macro pins carries the view's
+50 ps at every corner, with no derate on the check, the 8 ps hold
+uncertainty, the data path derated 5% early and the clock path to the macro
+5% late.
 
 9.3 Port budgets
 ~~~~~~~~~~~~~~~~

@@ -93,9 +93,11 @@ set scan_en_buffer          BUFx4_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 set place_density           0.62
 # Below the macro row the window banks' buses turn from the pin channels into
-# the logic, so the global placer holds that band to a lower density.
+# the logic, so the global placer holds that band to a lower density. At 40%
+# the fixed function overflowed by single tracks under window bank 1, as the
+# grade did.
 set place_band_depth        25.0
-set place_band_density      40
+set place_band_density      30
 set place_seed              1
 set port_buffer             BUFx2_ASAP7_75t_L
 set reset_ports             {rst_n apb_presetn trst_n}
@@ -112,8 +114,10 @@ set setup_margin            10
 set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_layer         M4
-# M2 and M3 keep room for pin access; the upper layers carry long wires only.
-set pin_layer_adjustment    0.25
+# M2 and M3 keep room for pin access, a little less than the first share of
+# 0.25, which left single overflows at the mouth of a window bank's pin
+# channel; the upper layers carry long wires only.
+set pin_layer_adjustment    0.20
 set upper_layer_adjustment  0.10
 set filler_cells            {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set hold_margin             10
