@@ -602,7 +602,7 @@ with ``lit_last`` when the sequence decoder stops at a corrupt block. The
 engine then flags LIT_OVERRUN as specified. Otherwise only ``rst_n``
 recovers the engine. The fault is shown by the testbench run ``lit_overrun``
 of ``eco/rev2/f1_literal_overrun_test.patch``, which hangs on the released
-functions (run 049) and passes on release 1.6 (runs 049 and 051).
+functions and passes on the fixed copies in the simulator.
 
 13.4 Snapshots too frequent for a coherent read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,7 +620,7 @@ reads and to repeat the bracket until the two counts agree, which happens
 for about one start phase in three. Values of several registers then come
 from different snapshots. The fault is shown by the testbench run
 ``snapshot_bracket`` of ``eco/rev2/f2_snapshot_bracket_test.patch``, in which
-no bracket of 200 agreed on the released functions (run 049).
+no bracket of 200 agreed on the released functions in the simulator.
 
 ----------------
 14. Known limits
