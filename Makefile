@@ -1361,6 +1361,17 @@ rev2_before       = $(call source_copy,$(3)/source,$(1) $(REV2_TESTS),$(2)) && \
                         grep -m 1 'BENCH FAIL' $(3)/$$run.log | cut -c1-200; fi; \
                     done; exit $$status
 
+# $(call rev2_after,FOLDER,PERIOD): the fault runs on a fixed copy's bench,
+# which must both pass
+rev2_after        = status=0; for run in $(REV2_FAULT_RUNS); do \
+                      $(1)/bench/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(2) $(VERILATOR_RUN) > $(1)/bench/$$run.log 2>&1 || true; \
+                      if grep -q '^BENCH PASS' $(1)/bench/$$run.log; then \
+                        echo "$$run on the fixed function at $(2) ns: passes"; \
+                      else echo "$$run on the fixed function at $(2) ns: fails, but must pass:"; status=1; \
+                        grep -m 1 'BENCH FAIL' $(1)/bench/$$run.log | cut -c1-200; fi; \
+                      grep -h -E '^(lit_overrun|snapshot_bracket): ' $(1)/bench/$$run.log | cut -c1-200 | head -n 12; \
+                    done; exit $$status
+
 # -----------------------------------------------------------------------------
 # seqx-rev2: the 1.0 GHz hand-off
 # -----------------------------------------------------------------------------
@@ -1399,6 +1410,11 @@ rev2-before:
 .PHONY: rev2-bench
 rev2-bench: rev2-source
 	$(MAKE) --no-print-directory bench $(REV2_VARS)
+
+.PHONY: rev2-after
+rev2-after: rev2-source
+	$(MAKE) --no-print-directory $(REV2_DIR)/bench/obj/V$(BENCH_TOP) $(REV2_VARS)
+	@$(call rev2_after,$(REV2_DIR),$(BENCH_PERIOD))
 
 .PHONY: rev2-function
 rev2-function: rev2-source
@@ -1492,6 +1508,11 @@ grade-rev2-before:
 grade-rev2-bench: grade-rev2-source
 	$(MAKE) --no-print-directory bench $(GRADE_REV2_VARS)
 
+.PHONY: grade-rev2-after
+grade-rev2-after: grade-rev2-source
+	$(MAKE) --no-print-directory $(GRADE_REV2_DIR)/bench/obj/V$(BENCH_TOP) $(GRADE_REV2_VARS)
+	@$(call rev2_after,$(GRADE_REV2_DIR),$(GRADE_PERIOD_NS))
+
 .PHONY: grade-rev2-function
 grade-rev2-function: grade-rev2-source
 	$(SIGNOFF) run $(GRADE_REV2_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE_REV2_NAME)-function
@@ -1550,7 +1571,7 @@ PORTRAIT_REV2_VARS = BUILD_DIR=$(PORTRAIT_REV2_DIR) SIGNOFF_CONFIG='$(PORTRAIT_R
                     BENCH_FILES='$$(sort $$(wildcard $(PORTRAIT_REV2_SOURCE)/tb/*.sv))' BENCH_INCLUDE=$(PORTRAIT_REV2_SOURCE)/tb \
                     BENCH_DESIGN=$(PORTRAIT_REV2_SOURCE)/design.json \
                     FLOW_DIR=$(PORTRAIT_FLOW_DIR) BUMP_LIST=$(PORTRAIT_BUMPS) M7_EXTRA_BAND='$(PORTRAIT_EXTRA_BAND)' \
-                    IMAGE_PREFIX=$(PORTRAIT_REV2)_ \
+                    FLOW_OVERRIDES=flow/$(PORTRAIT_REV2)/settings.tcl IMAGE_PREFIX=$(PORTRAIT_REV2)_ \
                     IR_RUN=$(SIGNOFF_OUT)/$(PORTRAIT_REV2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(PORTRAIT_REV2_NAME) \
                     IR_TABLES_DIR=doc/ir_report/$(PORTRAIT_REV2) IR_IMAGE_PREFIX=$(PORTRAIT_REV2)_
 

@@ -12,9 +12,13 @@ PYTHON           ?= python3
 export LAYOUT_DIR SYNTH_NETLIST FLOW_SDC FLOW_DIR
 
 FLOW_DIR         ?= flow/seqx
+# A file of settings over those of FLOW_DIR, for a new layout of a released
+# configuration
+FLOW_OVERRIDES   ?=
+export FLOW_OVERRIDES
 # The library's stage scripts are prerequisites of their own stages only.
 FLOW_STAGES      := floorplan pdn scan place cts route eco eco3 finish views
-FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl \
+FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_OVERRIDES) \
                     $(filter-out $(FLOW_STAGES:%=flow/lib/%.tcl),$(wildcard flow/lib/*.tcl))
 IMAGE_DIR        := doc/images
 IMAGE_PREFIX     ?=

@@ -14,6 +14,13 @@ set_global_routing_layer_adjustment M4-$max_routing_layer $upper_layer_adjustmen
 # Figures before
 # -----------------------------------------------------------------------------
 read_extraction $layout_dir/6_eco_before.spef
+# The port budgets name the register clock pin nearest the mean clock
+# arrival, which the constraints pick as they are read. Read on the extracted
+# parasitics, they pick the pin that sign-off picks on the final layout, and
+# the repair below meets the budgets that sign-off checks.
+if {[info exists eco_extracted_budgets] && $eco_extracted_budgets} {
+  read_sdc $flow_sdc
+}
 set before [eco_figures]
 
 # -----------------------------------------------------------------------------

@@ -4,6 +4,11 @@
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/seqx_portrait/settings.tcl
+# A configuration that lays the block out again with a few settings changed
+# names a file of them in FLOW_OVERRIDES.
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}
 # The comparison floorplan is built with MACRO_PLAN=rows.
 if {[info exists ::env(MACRO_PLAN)]} {
   set macro_plan $::env(MACRO_PLAN)
