@@ -266,8 +266,9 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --settings $(FLOW_DIR)/settings.tcl
 
 # Every step runs even after one fails, so that a landing sees all its faults.
-CI_STEPS         := model source-table function eco-function grade-function grade-port-gates place equiv early floorplan-check \
-                    portrait-floorplan-check portrait-check-faults portrait-eco2-race grade-eco3-race
+CI_STEPS         := model source-table rev2-function grade-rev2-function grade-rev2-port-gates rev2-before grade-rev2-before \
+                    rev2-place rev2-equiv-place rev2-early rev2-floorplan-check portrait-rev2-floorplan-check \
+                    portrait-rev2-check-faults
 
 .PHONY: ci
 ci:
@@ -1484,7 +1485,7 @@ GRADE_REV2_VARS   = BUILD_DIR=$(GRADE_REV2_DIR) SIGNOFF_CONFIG='$(GRADE_REV2_CON
                     BENCH_PERIOD=$(GRADE_PERIOD_NS) BIST_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
                     MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) \
                     IMAGE_PREFIX=$(GRADE_REV2)_ GRID_IMAGE_HIDE=M1,M2,M3,M4,M7,M8,M9 CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
-                    FLOORPLAN_REFERENCE=$(REV2_DIR)/layout/1_floorplan.def \
+                    FLOORPLAN_REFERENCE=$(REV2_DIR)/layout/1_floorplan.def FLOW_OVERRIDES=flow/$(GRADE_REV2)/settings.tcl \
                     IR_RUN=$(SIGNOFF_OUT)/$(GRADE_REV2_NAME) IR_MAP_RUN=$(SIGNOFF_OUT)/$(GRADE_REV2_NAME) \
                     IR_TABLES_DIR=doc/ir_report/$(GRADE_REV2) IR_IMAGE_PREFIX=$(GRADE_REV2)_
 

@@ -121,6 +121,9 @@ puts "cts: $trunk trunk nets with double width and spacing, $leaves leaf nets"
 # Scan chains by clock leaf
 # -----------------------------------------------------------------------------
 restitch_scan_chains [list $scan_core_clock $scan_chains_core $scan_apb_clock $scan_chains_apb]
+if {[info exists scan_out_buffers] && $scan_out_buffers} {
+  buffer_scan_outputs $port_buffer
+}
 
 # Port budgets count from the mean clock arrival at the port registers, so
 # the constraints are read again once the tree exists.

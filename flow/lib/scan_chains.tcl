@@ -363,6 +363,19 @@ proc restitch_scan_chains {chain_plan} {
   }
 }
 
+# Puts a buffer of its own, kept from repair, before each scan_out port. The
+# stitcher takes away the buffers that buffer_ports gave the ports, so a
+# chain's last flop would otherwise drive its port and its own logic on one
+# net.
+proc buffer_scan_outputs {buffer} {
+  foreach port [get_ports scan_out*] {
+    set name [string map {[ _ ] {}} [get_name $port]]
+    insert_buffer -buffer_cell $buffer -load_pins $port -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    set_dont_touch [get_cells ${name}_port_buffer*]
+  }
+  puts "scan: [llength [get_ports scan_out*]] scan_out ports buffered"
+}
+
 # Buffers a net in clusters of nearby loads, level by level, until its
 # driver sees no more than the fanout given.
 proc buffer_tree {net_name buffer fanout} {
