@@ -56,6 +56,25 @@ seqx-eco3,setup_slack_ns,0.057034
 seqx-eco3,synth_cells,40188
 seqx-eco3,timed_endpoints,66341
 seqx-eco3,wire_length_um,779113
+seqx-rev2,bench_copy_bytes_per_cycle,32
+seqx-rev2,bench_latency_cycles,8
+seqx-rev2,bench_literal_bytes_per_cycle,32
+seqx-rev2,bench_sustained_end_ns,12659.5
+seqx-rev2,bench_sustained_start_ns,9646.5
+seqx-rev2,cell_area_um2,7442.81
+seqx-rev2,core_area_um2,52419.8
+seqx-rev2,die_area_um2,54478.7
+seqx-rev2,die_aspect_ratio,1.6257
+seqx-rev2,excepted_endpoints,3122
+seqx-rev2,exceptions,47
+seqx-rev2,hold_slack_ns,0.010502
+seqx-rev2,max_delays_ns,31
+seqx-rev2,period_ns,1
+seqx-rev2,power_mw,58.843
+seqx-rev2,setup_slack_ns,0.08439
+seqx-rev2,synth_cells,39876
+seqx-rev2,timed_endpoints,66371
+seqx-rev2,wire_length_um,773661
 seqx_1g2,bench_copy_bytes_per_cycle,32
 seqx_1g2,bench_latency_cycles,8
 seqx_1g2,bench_literal_bytes_per_cycle,32
@@ -94,6 +113,25 @@ seqx_1g2-eco3,setup_slack_ns,0.047701
 seqx_1g2-eco3,synth_cells,43963
 seqx_1g2-eco3,timed_endpoints,68290
 seqx_1g2-eco3,wire_length_um,855078
+seqx_1g2-rev2,bench_copy_bytes_per_cycle,32
+seqx_1g2-rev2,bench_latency_cycles,8
+seqx_1g2-rev2,bench_literal_bytes_per_cycle,32
+seqx_1g2-rev2,bench_sustained_end_ns,10585.7
+seqx_1g2-rev2,bench_sustained_start_ns,8075.9
+seqx_1g2-rev2,cell_area_um2,8018.43
+seqx_1g2-rev2,core_area_um2,52419.8
+seqx_1g2-rev2,die_area_um2,54478.7
+seqx_1g2-rev2,die_aspect_ratio,1.6257
+seqx_1g2-rev2,excepted_endpoints,3128
+seqx_1g2-rev2,exceptions,47
+seqx_1g2-rev2,hold_slack_ns,0.008136
+seqx_1g2-rev2,max_delays_ns,30.833
+seqx_1g2-rev2,period_ns,0.833
+seqx_1g2-rev2,power_mw,75.6554
+seqx_1g2-rev2,setup_slack_ns,0.036636
+seqx_1g2-rev2,synth_cells,44454
+seqx_1g2-rev2,timed_endpoints,68318
+seqx_1g2-rev2,wire_length_um,862522
 seqx_portrait,bench_copy_bytes_per_cycle,32
 seqx_portrait,bench_latency_cycles,8
 seqx_portrait,bench_literal_bytes_per_cycle,32
@@ -130,3 +168,21 @@ seqx_portrait-eco2,setup_slack_ns,0.086684
 seqx_portrait-eco2,synth_cells,40188
 seqx_portrait-eco2,timed_endpoints,66485
 seqx_portrait-eco2,wire_length_um,802278
+seqx_portrait-rev2,bench_copy_bytes_per_cycle,32
+seqx_portrait-rev2,bench_latency_cycles,8
+seqx_portrait-rev2,bench_literal_bytes_per_cycle,32
+seqx_portrait-rev2,bench_sustained_end_ns,12659.5
+seqx_portrait-rev2,bench_sustained_start_ns,9646.5
+seqx_portrait-rev2,cell_area_um2,7482.49
+seqx_portrait-rev2,core_area_um2,52410.1
+seqx_portrait-rev2,die_area_um2,54478.7
+seqx_portrait-rev2,excepted_endpoints,3122
+seqx_portrait-rev2,exceptions,47
+seqx_portrait-rev2,hold_slack_ns,0.003849
+seqx_portrait-rev2,max_delays_ns,31
+seqx_portrait-rev2,period_ns,1
+seqx_portrait-rev2,power_mw,59.8781
+seqx_portrait-rev2,setup_slack_ns,0.09229
+seqx_portrait-rev2,synth_cells,39876
+seqx_portrait-rev2,timed_endpoints,66515
+seqx_portrait-rev2,wire_length_um,815716
