@@ -12,12 +12,15 @@ section 7.1), and the figures of each build are in ``runs/``. The block must
 be placed in R0, because its bump phase (section 2) and its M7 bands
 (section 4) are fixed relative to the lower-left corner. The block has one
 supply pair, VDD at 0.7 V and VSS, and no power switches. The hand-off build
-is ECO 3 on ECO 1 (``seqx-eco3``). ECO 1 keeps the 1.0 floorplan, pins,
-grid and clock tree and removes logic that no input reaches, and ECO 3 adds
-the four cells of the BIST stop fix to its routed database (SEQX Sequence
-Execution Engine, sections 11 and 15). Its ports and their timing budgets are
-those of release 1.0. The 1.2 GHz grade is handed off as ``seqx_1g2-eco3``
-in the same way. The sign-off status of every build is stated in the README.
+is ``seqx-rev2`` of release 1.6: ECO 1's RTL with the BIST stop fix and
+the fixes of errata 13.3 and 13.4, laid out again from the RTL (SEQX
+Sequence Execution Engine, section 16). Its outline, ports, pins and pin
+order are those of release 1.0, and so are the ports' timing budgets, while
+placement, clock tree, scan chains and routes are new (section 13.5). The
+1.2 GHz grade is handed off as ``seqx_1g2-rev2`` and the derivative as
+``seqx_portrait-rev2`` in the same way. The sign-off status of every build,
+and whether release 1.6 is made, is stated in the README; until it is, the
+released hand-offs are those of release 1.5 with errata 13.3 and 13.4.
 
 ----------------------
 2. Bump phase and load
@@ -235,11 +238,14 @@ literal bank (runs 013 and 015).
 9. Hand-off views
 -----------------
 
-``make eco3-handoff`` builds the views below in ``build/seqx_eco3/handoff/``
-from the final layout of ECO 3 on ECO 1, and checks them against it (section
-10), and ``make grade-eco3-handoff`` does the same for the grade's ECO 3 in
-``build/seqx_1g2_eco3/handoff/``. ``make eco-handoff`` and ``make handoff``
-build those of ECO 1 and release 1.0. The views are never committed.
+``make rev2-handoff`` builds the views below in ``build/seqx_rev2/handoff/``
+from the final layout of the 1.0 GHz hand-off ``seqx-rev2`` and checks them
+against it (section 10). ``make grade-rev2-handoff`` and ``make
+portrait-rev2-handoff`` do the same for the grade and the derivative in
+``build/seqx_1g2_rev2/handoff/`` and ``build/seqx_portrait_rev2/handoff/``.
+``make eco3-handoff``, ``make grade-eco3-handoff``, ``make
+portrait-eco2-handoff``, ``make eco-handoff`` and ``make handoff`` build
+those of the earlier releases. The views are never committed.
 
 ==========================  ==============================================================
 View                        Content and use
@@ -622,6 +628,40 @@ from different snapshots. The fault is shown by the testbench run
 ``snapshot_bracket`` of ``eco/rev2/f2_snapshot_bracket_test.patch``, in which
 no bracket of 200 agreed on the released functions in the simulator.
 
+13.5 Taking release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``seqx-rev2``, ``seqx_1g2-rev2`` and ``seqx_portrait-rev2`` replace
+``seqx-eco3``, ``seqx_1g2-eco3`` and ``seqx_portrait-eco2``. Each is a new
+layout of its block from the fixed RTL, in the same place: outline, ports,
+pins, pin order, bump phase, feed points and M7 bands are those of the
+block it replaces, as the sign-off command's frozen check holds against the
+1.0 GHz block's and the derivative's layouts (run 051), while placement,
+clock tree, scan chains and routes are new. A chip that takes release 1.6
+replaces the items below.
+
+=========================  ==================================================
+Item                       Change
+=========================  ==================================================
+GDS and masks              new, every layer
+Netlist                    new; the scan chains are stitched anew, so a test
+                           program takes the chain order and lengths from it
+SPEF                       new
+Liberty, every mode and    new
+corner
+SDC of each mode           rebuilt from the new layout; the macros' setup
+                           checks carry their 10% derate
+LEF                        new; size, pins and M7 bands as before
+=========================  ==================================================
+
+Software sees two changes. SNAPSHOT_COUNT advances once every 16
+``apb_pclk`` cycles, not every 6, and a bracket of up to six back-to-back
+reads between two SNAPSHOT_COUNT reads can be coherent (Ports and
+Registers, section 3.3). A frame that sends more literal bytes than its
+sequences use ends with LIT_OVERRUN however many there are (Ports and
+Registers, section 2.3), so the workaround of erratum 13.3 is no longer
+needed.
+
 ----------------
 14. Known limits
 ----------------
@@ -631,8 +671,10 @@ The hand-off rests on the points below.
 * The drop figures rest on the specification's macro estimates and the
   macros' typical-only views, so they are estimates, and current density and
   dynamic drop were not analysed (SEQX Static Drop Report, section 5).
-* The macros' timing is from their typical-only views, derated by 10% in
-  every mode and corner.
+* The macros' timing is from their typical-only views. In every mode and
+  corner their delays are derated by 10% early and late and their setup
+  checks by 10% late, while their hold checks carry the view's 50 ps with no
+  derate on the check (SEQX Sequence Execution Engine, section 9.2).
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   so they may be tighter than the block on such paths. The block's only
   exceptions are the bounded crossings and reset paths of SEQX Sequence

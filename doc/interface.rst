@@ -104,7 +104,10 @@ them, a few cycles before that frame's ``m_axis_tlast`` beat. ``lit_ready`` is
 also low while the 128-line literal buffer has no free line, and during a BIST
 request except for beats of a started frame (section 4.3). A line is free once
 the aligner has fetched it, so up to 130 beats are accepted ahead of the
-passes. How early the literals must arrive for the latency bound is given in
+passes. Once a frame's sequences are executed, its lines that no pass reads
+are freed unread until its ``lit_last`` beat is accepted, so a frame may
+send any number of literal bytes beyond those that its sequences use, and
+ends after its ``lit_last`` beat with LIT_OVERRUN (section 3.3). How early the literals must arrive for the latency bound is given in
 SEQX Sequence Execution Engine, section 4.5.
 
 2.4 Dictionary load

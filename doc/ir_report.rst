@@ -268,8 +268,53 @@ every drop figure equal the grade's of run 029 to the digits shown.
 
 .. include:: ir_report/seqx_1g2_eco3/maps.inc
 
+------------------
+11. Release 1.6
+------------------
+
+Release 1.6 lays the three hand-offs out again from their fixed RTL, with
+the grid, feed points and bump arrays of their releases (SEQX Sequence
+Execution Engine, section 16). The tables below come from their sign-off
+runs, run 051, in the same way as those of sections 2 to 4, and the limit
+and the level shares are the same.
+
+11.1 The 1.0 GHz hand-off ``seqx-rev2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ir_report/seqx_rev2/power.inc
+
+.. include:: ir_report/seqx_rev2/drop.inc
+
+.. include:: ir_report/seqx_rev2/levels.inc
+
+.. include:: ir_report/seqx_rev2/maps.inc
+
+11.2 The grade ``seqx_1g2-rev2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ir_report/seqx_1g2_rev2/power.inc
+
+.. include:: ir_report/seqx_1g2_rev2/drop.inc
+
+.. include:: ir_report/seqx_1g2_rev2/levels.inc
+
+.. include:: ir_report/seqx_1g2_rev2/maps.inc
+
+11.3 The derivative ``seqx_portrait-rev2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ir_report/seqx_portrait_rev2/power.inc
+
+.. include:: ir_report/seqx_portrait_rev2/drop.inc
+
+.. include:: ir_report/seqx_portrait_rev2/levels.inc
+
+.. include:: ir_report/seqx_portrait_rev2/maps.inc
+
+Every level of the three lies within its share.
+
 --------------
-11. Generation
+12. Generation
 --------------
 
 ``make ir-drop`` runs the sign-off power and drop checks alone into
@@ -284,7 +329,10 @@ portrait-ir-maps`` for the derivative, into ``doc/ir_report/seqx_portrait/``
 and pictures whose names start with ``seqx_portrait_``, and ``make
 portrait-eco2-ir-maps`` for ECO 2, into ``doc/ir_report/seqx_portrait_eco2/``, and ``make eco3-ir-maps``
 and ``make grade-eco3-ir-maps`` for ECO 3, into ``doc/ir_report/seqx_eco3/`` and
-``doc/ir_report/seqx_1g2_eco3/``. The script fails when
+``doc/ir_report/seqx_1g2_eco3/``, and ``make rev2-ir-maps``, ``make
+grade-rev2-ir-maps`` and ``make portrait-rev2-ir-maps`` for release 1.6,
+into ``doc/ir_report/seqx_rev2/``, ``doc/ir_report/seqx_1g2_rev2/`` and
+``doc/ir_report/seqx_portrait_rev2/``. The script fails when
 a check of the run did not pass, when the voltage files do not hold the run's
 worst node, or when the bump currents do not add up to the run's power within
 5%. ``make ir-report`` checks the drop at 1.25 times against the limit.

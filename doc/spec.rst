@@ -299,6 +299,17 @@ is fetched in cycle t + 2 at the earliest, so a sequence accepted in cycle 0
 reads in its first pass, issued in cycle 3, every literal beat accepted by
 cycle 0. Output lane i of a pass takes lane (i + lp - wp) mod 32 of W.
 
+Once the last segment of the frame's last sequence is spent and the frame's
+last beat is not yet counted, no pass reads the frame's ring lines again.
+P3 then drops a line whenever W holds two lines and a further line of the
+frame has been counted: the line is freed as a fetch frees it, but is not
+read, so that beats keep entering until the last one. A drop waits for two
+lines in W, so it never meets a fetch or the frame's end. The dropped
+bytes stay in the frame's count of unread bytes, whose carry out of 13 bits
+is kept until the frame ends, so that the frame ends after its last beat
+with LIT_OVERRUN whatever the number of bytes left unused, a multiple of
+8,192 included.
+
 4.4 Copy path
 ~~~~~~~~~~~~~
 
@@ -1782,3 +1793,106 @@ same runs pass on each ECO's copy, synthesis and final netlist, and the
 final netlist is proved equal to the patched RTL and to its synthesis. The
 hand-off views are built again from each ECO's final layout and checked
 against it, since the ready outputs' paths change.
+
+16. Release 1.6: new layouts of the hand-offs
+---------------------------------------------
+
+Release 1.6 makes two RTL changes and one constraint change in the three
+hand-offs, and lays each one out again from its RTL in the place of the
+released block. The configurations are below.
+
+==========================  ======================================  ==============================  ========
+Configuration               RTL                                     Limits and frozen reference     Clock
+==========================  ======================================  ==============================  ========
+``seqx-rev2``               ECO 1's patches, the stop patch of      ``seqx.limits.toml``;           1.0 ns
+                            section 14.2 and both fixes below       ports, pins, pin order and
+                                                                    outline of ``seqx``
+``seqx_1g2-rev2``           the grade's patches, the stop patch     ``seqx_1g2.limits.toml``;       0.833 ns
+                            and both fixes below                    the same, of ``seqx``
+``seqx_portrait-rev2``      as ``seqx-rev2``                        ``seqx_portrait.limits.toml``;  1.0 ns
+                                                                    its own feed points; those of
+                                                                    ``seqx_portrait``
+==========================  ======================================  ==============================  ========
+
+Each layout runs the full flow of its configuration (sections 7, 8, 12.5
+and 13) and edits no released database, so placement, clock tree, scan
+chains and routes are new, while outline, ports, pins and their order are those of the
+released block, as each sign-off configuration's frozen check holds. The
+1.0 GHz flow places with the grade's density band of 30% and shares M2 and
+M3 with a global-route adjustment of 0.20, since under the constraints of
+section 16.3 both the released and the fixed function overflowed by single
+tracks under window bank 1 with release 1.0's 40% and 0.25. The
+derivative's flow keeps release 1.3's settings but for those that
+``flow/seqx_portrait_rev2/settings.tcl`` changes, each with its cause: the
+same M2 and M3 adjustment, for one track of overflow at the mouth of its
+east column's pin channel, and a repair on the routed database that reads
+the constraints again on the extracted parasitics, so that the port budgets
+name the reference clock pin that sign-off picks. The grade's flow, through
+``flow/seqx_1g2_rev2/settings.tcl``, puts a buffer of its own before each
+scan_out port once the tree stage has stitched the chains again, since a
+chain's last flop drove its port and a gate of the output stage on one net.
+Releases 1.0 to 1.5 are rebuilt as released from commit
+22db23e. Their targets stay in the Makefile, where they build the earlier
+layouts under the constraints of section 16.3, as the frozen checks'
+references for ports, pins and outline.
+
+16.1 Literal lines beyond the frame's last sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The literal buffer frees a ring line when a fetch reads it or when the
+frame ends, and the frame ends only after its last beat is counted. A frame
+whose sequences were all executed with more than 130 lines of its literals
+left thus held ``lit_ready`` low for good. P3 now drops such lines, as
+section 4.3 states: the line scheduler raises the drop when the frame's last
+segment is spent, its last beat is not yet counted, W holds two lines and a
+further line is counted, and the literal buffer then advances its read
+pointer and its count of unread lines as a fetch does. The drop is formed
+from registered terms alone, so it stays off the P3 pass loop, and it is
+merged ahead of the fetch select. The byte count keeps its carry out of 13
+bits until the frame ends, and the overrun test at the frame's end reads
+the count or the carry. The grade's pass loop and literal stage differ, so
+it takes the same change in a patch of its own.
+
+16.2 Snapshot spacing
+~~~~~~~~~~~~~~~~~~~~~
+
+The APB side requested a new snapshot as soon as the previous handshake had
+ended, every 6 ``apb_pclk`` cycles. A 4-bit timer on ``apb_pclk`` now
+raises each request 16 cycles after the previous one, and only once the
+previous handshake has ended, which at the design's clock rates takes five
+cycles. Snapshots thus follow each other 16 ``apb_pclk`` cycles apart, the
+bound of Ports and Registers, section 3.3, and six back-to-back reads fit
+between two. The timer resets to the end of its count, so the first request
+follows ``apb_presetn`` as soon as the acknowledge is low.
+
+16.3 Macro setup check
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode file of the 1.0 GHz block and of the grade derates the macros'
+setup checks by 10% late, as section 9.2 states, so the budgets of P4 and
+of section 12.2 meet 55 ps of setup at every macro input. The hold check is
+as section 9.2 states.
+
+16.4 Verification
+~~~~~~~~~~~~~~~~~
+
+The locked testbench stays as it is. Two test patches add the runs
+``lit_overrun`` and ``snapshot_bracket`` to a copy of it, and make each ride
+on the runs ``errors`` and ``registers``.
+
+* ``lit_overrun`` offers a frame with one sequence of LL = 4 and literal
+  streams of 132, 130 and 131 beats, and frames that leave 8,192 and
+  16,384 bytes unused, each followed by a frame of LL = 50. It expects each
+  overrun frame to end after its 4 bytes with ``m_axis_tlast`` and
+  ``m_axis_tuser``, ERRORS bit 3 and ERROR_FRAMES to count it, and the next
+  frame to run normally.
+* ``snapshot_bracket`` makes 200 brackets of each of the two read sequences
+  SNAPSHOT_COUNT, FRAMES, ERROR_FRAMES, SNAPSHOT_COUNT and SNAPSHOT_COUNT,
+  STATUS, ERRORS, FRAMES, ERROR_FRAMES, SNAPSHOT_COUNT, back to back at
+  random phases, and expects at least 50 of each to read equal counts and
+  the snapshots to come 16 cycles apart.
+
+Both runs fail on the released functions of 1.0 and of the grade and pass
+on the fixed copies. The project's own checks, equivalence of each final
+netlist with its patched RTL, the sign-off command and the hand-off views
+run on each configuration as on the releases before.
