@@ -116,5 +116,6 @@ RTL, gives 249.4 and 260.8 ps. The cause was not found.
 4. Not run
 ==========
 
-The DRC draws of seeds 1 to 4 were not run on these layouts. No ``make
+The DRC draws of seeds 1 to 4 were not run on the grade's and the
+derivative's layouts; run 052 holds those of ``seqx-rev2``. No ``make
 release`` was run, since the derivative's views check fails.
