@@ -579,12 +579,16 @@ BOUNDARY            9 / 9                   8 / 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In releases 1.0 to 1.5 a frame whose sequences are all executed while more
-than the literal buffer's 130 lines of its literals are still unused never
-ends. The buffer frees a line only when a pass fetches it or when the frame
-ends, and the frame ends only after its ``lit_last`` beat, so ``lit_ready``
-stays low, ``m_axis_tlast`` never comes and no later frame starts until
-``rst_n``. A frame with a smaller surplus ends correctly with LIT_OVERRUN.
-The configurations below carry the erratum.
+of its unused literal beats are still to come than the literal buffer can
+hold never ends. The buffer frees a line only when a pass fetches it or when
+the frame ends, and the frame ends only after its ``lit_last`` beat, so
+``lit_ready`` stays low, ``m_axis_tlast`` never comes and no later frame
+starts until ``rst_n``. The buffer holds 128 ring lines and the aligner's
+two, but the aligner keeps the two lines that it holds when the frame's last
+pass has run, and which two depends on when the passes met the arriving
+beats. At worst they are the beat that holds the last used byte and the one
+before it, and only the 128 ring lines are left for the beats after it. The
+configurations below carry the erratum.
 
 ==========================  =========  ==============================
 Configuration               Release    Erratum
@@ -602,9 +606,9 @@ Configuration               Release    Erratum
 ==========================  =========  ==============================
 
 The workaround is for the literal sender to end each frame's literal stream
-with its ``lit_last`` beat no more than 130 beats after the last literal
-byte that the frame's sequences use, for example by cutting the stream short
-with ``lit_last`` when the sequence decoder stops at a corrupt block. The
+with its ``lit_last`` beat no more than 128 beats after the beat that holds
+the last literal byte that the frame's sequences use, for example by cutting
+the stream short with ``lit_last`` when the sequence decoder stops at a corrupt block. The
 engine then flags LIT_OVERRUN as specified. Otherwise only ``rst_n``
 recovers the engine. The fault is shown by the testbench run ``lit_overrun``
 of ``eco/rev2/f1_literal_overrun_test.patch``, which hangs on the released

@@ -1841,8 +1841,8 @@ references for ports, pins and outline.
 
 The literal buffer frees a ring line when a fetch reads it or when the
 frame ends, and the frame ends only after its last beat is counted. A frame
-whose sequences were all executed with more than 130 lines of its literals
-left thus held ``lit_ready`` low for good. P3 now drops such lines, as
+whose sequences were all executed with more of its literal beats still to
+come than the buffer had room for thus held ``lit_ready`` low for good. P3 now drops such lines, as
 section 4.3 states: the line scheduler raises the drop when the frame's last
 segment is spent, its last beat is not yet counted, W holds two lines and a
 further line is counted, and the literal buffer then advances its read
