@@ -19,3 +19,11 @@ set pin_layer_adjustment    0.20
 # left hold misses of up to 3.5 ps at dict_data inputs that the stage's own
 # report showed once it read the constraints again.
 set eco_extracted_budgets   1
+
+# Each scan_out port gets a buffer of its own once the chains are stitched
+# again by clock leaf. Without it the last flop of chain 15 drove, through
+# one repair buffer, both scan_out[15] and the output stage of apb_pready,
+# and the timing model's late apb_pready arc then took scan_out[15] at its
+# largest load: 513 ps at SS against 311 ps on the layout with the check's
+# 5 fF on every output.
+set scan_out_buffers        1
