@@ -495,3 +495,47 @@ grade the router also moved one neighbouring net
 (``u_literal_buffer._0571_``), which the frozen check counts among the nine
 nets routed again. Tap cells were not probed with a faulty copy.
 
+
+----------------------------------------------------------
+10. Seventh review: a derivative with 128-bit memories
+----------------------------------------------------------
+
+The seventh round read a plan for a derivative of the 1.0 GHz block whose
+window and dictionary banks are each two 256x128 macros side by side,
+named ``seqx_m128``. Its limits are kept in
+``signoff/seqx_m128.limits.toml``, but no configuration, floorplan, patch or
+run of it exists in this repository. The findings are kept below as the
+plan's; each names the cover that the derivative needs, and none is covered
+yet.
+
+====  ==================================  =========  ==================================  ======================  ========================
+ID    Failing case                        Severity   Fix or reason for none              Covered by              Status
+====  ==================================  =========  ==================================  ======================  ========================
+H1    Twelve halves of 16.72 um and six   moderate   Back-to-back halves abut with one   the derivative's        open; the derivative
+      channels of 12 um take 272.64 um               shared blockage, and the halo       floorplan check         is not built, so no
+      of the 293.3 um core. With a halo              stands only on channel and band     (macros legal, channel  floorplan check or run
+      of about 2.07 um on each macro                 sides and at the core edges, which  widths, keep-outs) and  covers it
+      side, as the portrait derivative's             leaves about 16 um; its             its floorplan run
+      columns use, the row needs about               specification would state it.       record
+      297.4 um, 4.1 um more than the
+      core.
+H2    The 256x128 macro's typical view    moderate   Its typical view is stripped as     a check on the          open; the derivative is
+      carries the same clock and leakage             the others are, the limits name it  sign-off power run      not built, and no
+      power as the 256x256 one, about                at 3.0 mW, and the project writes   that every macro's      stripped view, model or
+      2.82 mW a macro. Unstripped, 33.8              a simulation model of it with the   internal and leakage    power check of the
+      mW would land on top of the 12 x               other two's rules. The power run    power is zero and the   256x128 macro exists
+      3.0 mW estimate (97.5 mW of peak);             books the switching power of the    group less the
+      with an estimate table that names              macros' output nets to them, so     switching power is
+      only the 256x256 master, the banks             the check takes that power off the  40.8 mW, seen to fail
+      would count 0 mW and the drop                  macro group first.                  on the unstripped
+      would pass falsely.                                                                view, and the locked
+                                                                                         testbench on the
+                                                                                         derivative's RTL and
+                                                                                         netlist
+H3    The plan's pin counts mixed signal  minor      A macro has 267 signal pins and a   the floorplan run       open; no floorplan run
+      and supply pins: the 256x128                   channel 534; the first channel      record's channel table  of the derivative
+      abstract has 269 pins, two of                  width of 12 um stands.                                      exists
+      them VDD and VSS, so a channel
+      carries 534 signal pins (523
+      nets), not 538.
+====  ==================================  =========  ==================================  ======================  ========================
