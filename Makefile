@@ -416,6 +416,24 @@ views-check:
 	cat $(HANDOFF_DIR)/check_views.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
 
+# The layout's figures at the compared ports in func, read as the views
+# check reads them and again with the adders' SN-from-CON arcs disabled, to
+# tell a model that leaves those arcs out (scripts/view_arc_probe.tcl). It
+# reads the constraints that the last views check wrote.
+.PHONY: views-probe
+views-probe:
+	@for corner in ss ff; do \
+	  sdc=$(HANDOFF_DIR)/check/func_$${corner}_layout.sdc; \
+	  [ -f $$sdc ] || { echo "no $$sdc: run the views check first"; exit 1; }; \
+	  libs="$(LIB_SS)"; [ $$corner = ff ] && libs="$(LIB_FF)"; \
+	  PROBE_DATABASE=$(LAYOUT_DIR)/6_final.odb PROBE_SPEF=$(LAYOUT_DIR)/6_final.spef PROBE_LIBS="$$libs" \
+	  PROBE_SDC=$$sdc PROBE_PORTS="$(foreach port,$(VIEW_PORTS),$(firstword $(subst :, ,$(port))))" \
+	    $(PNR) $(PNR_FLAGS) scripts/view_arc_probe.tcl > $(HANDOFF_DIR)/views_probe_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/views_probe_$$corner.log; exit 1; }; \
+	  grep -q '^PROBE DONE' $(HANDOFF_DIR)/views_probe_$$corner.log || { echo "views probe at $$corner did not end"; exit 1; }; \
+	  echo "func $$corner:"; grep '^PROBE ' $(HANDOFF_DIR)/views_probe_$$corner.log | grep -v DONE; \
+	done
+
 # =============================================================================
 # ECO 1
 # =============================================================================
@@ -1636,6 +1654,10 @@ portrait-rev2-signoff-release:
 .PHONY: portrait-rev2-handoff
 portrait-rev2-handoff: portrait-rev2
 	$(MAKE) --no-print-directory handoff $(PORTRAIT_REV2_VARS)
+
+.PHONY: portrait-rev2-views-probe
+portrait-rev2-views-probe:
+	$(MAKE) --no-print-directory views-probe $(PORTRAIT_REV2_VARS)
 
 .PHONY: portrait-rev2-ir-maps
 portrait-rev2-ir-maps:
