@@ -386,9 +386,9 @@ HANDOFF_DIR      := $(BUILD_DIR)/handoff
 HANDOFF_MODES    := func shift bist
 HANDOFF_CORNERS  := ss ff
 
-# Ports whose model figures are compared with the layout, with the clock of
-# their zero port delay; one or two of each interface and of both scan clocks
-VIEW_PORTS       := seq_valid:clk seq_data[0]:clk lit_data[255]:clk dict_valid:clk m_axis_tready:clk \
+# One or two ports of each interface and of both scan clocks, with the clock
+# of their zero port delay, for the probe of the views' arcs
+VIEW_PORTS_SAMPLE := seq_valid:clk seq_data[0]:clk lit_data[255]:clk dict_valid:clk m_axis_tready:clk \
                     seq_ready:clk lit_ready:clk dict_ready:clk m_axis_tvalid:clk m_axis_tdata[255]:clk \
                     apb_psel:apb_pclk apb_pwdata[0]:apb_pclk apb_pready:apb_pclk apb_prdata[0]:apb_pclk \
                     tms:tck tdi:tck tdo:tck \
@@ -402,6 +402,20 @@ handoff: gds
 	$(MAKE) -f flow/layout.mk handoff-views HANDOFF_DIR=$(HANDOFF_DIR)
 	$(MAKE) --no-print-directory views-check
 
+# Ports whose model figures are compared with the layout: every data port of
+# the hand-off netlist, with the clock of its zero port delay. Chain 15's scan
+# ports and the APB ports are timed on apb_pclk, the TAP's on tck, the rest on
+# clk.
+VIEW_PORTS        = $(shell $(PYTHON) scripts/view_ports.py $(HANDOFF_DIR)/seqx.v --top $(DESIGN) \
+                      --skip clk apb_pclk tck rst_n apb_presetn trst_n scan_en test_mode \
+                      --clock apb_pclk 'apb_*' 'scan_in[15]' 'scan_out[15]' --clock tck tms tdi tdo --default clk)
+
+# Where the views check works and writes its log; the log is shown without
+# its tables of figures, whose rows run to thousands
+VIEWS_WORK       = $(HANDOFF_DIR)/check
+VIEWS_LOG        = $(HANDOFF_DIR)/check_views.log
+VIEWS_SHOW       = grep -Ev '^  [a-z]+ +[a-z]+ {2,}'
+
 .PHONY: views-check
 views-check:
 	$(PYTHON) scripts/check_views.py --def $(LAYOUT_DIR)/6_final.def --lef $(HANDOFF_DIR)/seqx.lef --gds $(HANDOFF_DIR)/seqx.gds \
@@ -410,13 +424,13 @@ views-check:
 	    --libs ss "$(LIB_SS)" --libs ff "$(LIB_FF)" \
 	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(MODE_SDC_DIR)/$(mode).sdc --sdc-view $(mode) $(HANDOFF_DIR)/seqx_$(mode).sdc \
 	      $(foreach corner,$(HANDOFF_CORNERS),--model $(mode) $(corner) $(HANDOFF_DIR)/seqx_$(mode)_$(corner).lib)) \
-	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(HANDOFF_DIR)/check --jobs 4 \
+	    --ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE_PS) --work $(VIEWS_WORK) --jobs 4 \
 	    --layout-timer "$(PNR) $(PNR_FLAGS)" --model-timer "$(STA) -no_init -exit" \
-	    > $(HANDOFF_DIR)/check_views.log 2>&1 && status=0 || status=$$?; \
-	cat $(HANDOFF_DIR)/check_views.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(HANDOFF_DIR)/check_views.log)" = "VIEWS PASS" ]
+	    > $(VIEWS_LOG) 2>&1 && status=0 || status=$$?; \
+	$(VIEWS_SHOW) $(VIEWS_LOG); \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(VIEWS_LOG))" = "VIEWS PASS" ]
 
-# The layout's figures at the compared ports in func, read as the views
+# The layout's figures at the sample ports in func, read as the views
 # check reads them and again with the adders' SN-from-CON arcs disabled, to
 # tell a model that leaves those arcs out (scripts/view_arc_probe.tcl). It
 # reads the constraints that the last views check wrote.
@@ -427,7 +441,7 @@ views-probe:
 	  [ -f $$sdc ] || { echo "no $$sdc: run the views check first"; exit 1; }; \
 	  libs="$(LIB_SS)"; [ $$corner = ff ] && libs="$(LIB_FF)"; \
 	  PROBE_DATABASE=$(LAYOUT_DIR)/6_final.odb PROBE_SPEF=$(LAYOUT_DIR)/6_final.spef PROBE_LIBS="$$libs" \
-	  PROBE_SDC=$$sdc PROBE_PORTS="$(foreach port,$(VIEW_PORTS),$(firstword $(subst :, ,$(port))))" \
+	  PROBE_SDC=$$sdc PROBE_PORTS="$(foreach port,$(VIEW_PORTS_SAMPLE),$(firstword $(subst :, ,$(port))))" \
 	    $(PNR) $(PNR_FLAGS) scripts/view_arc_probe.tcl > $(HANDOFF_DIR)/views_probe_$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_DIR)/views_probe_$$corner.log; exit 1; }; \
 	  grep -q '^PROBE DONE' $(HANDOFF_DIR)/views_probe_$$corner.log || { echo "views probe at $$corner did not end"; exit 1; }; \
@@ -1479,6 +1493,7 @@ rev2-signoff-release:
 rev2-handoff: rev2
 	$(MAKE) --no-print-directory handoff $(REV2_VARS)
 
+
 .PHONY: rev2-ir-maps
 rev2-ir-maps:
 	$(MAKE) --no-print-directory ir-maps $(REV2_VARS)
@@ -1569,6 +1584,7 @@ grade-rev2-signoff-release:
 grade-rev2-handoff: grade-rev2
 	$(MAKE) --no-print-directory handoff $(GRADE_REV2_VARS)
 
+
 .PHONY: grade-rev2-ir-maps
 grade-rev2-ir-maps:
 	$(MAKE) --no-print-directory ir-maps $(GRADE_REV2_VARS)
@@ -1654,6 +1670,7 @@ portrait-rev2-signoff-release:
 .PHONY: portrait-rev2-handoff
 portrait-rev2-handoff: portrait-rev2
 	$(MAKE) --no-print-directory handoff $(PORTRAIT_REV2_VARS)
+
 
 .PHONY: portrait-rev2-views-probe
 portrait-rev2-views-probe:

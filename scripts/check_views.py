@@ -296,6 +296,8 @@ def check_models(arguments, failures):
     libraries = dict(arguments.libs)
     sdcs = dict(arguments.sdc)
     ports = [tuple(item.split(":", 1)) for item in arguments.ports.split()]
+    if not ports or any(len(port) != 2 or not all(port) for port in ports):
+        raise ViewError(f"no ports to compare, or a port without its clock: {arguments.ports[:80]!r}")
     netlist_text = Path(arguments.netlist).read_text()
     inputs = {port for port, _ in ports
               if re.search(rf"^\s*input\s+(\[\d+:\d+\]\s*)?{re.escape(port.split('[')[0])}\s*;", netlist_text, re.M)}
