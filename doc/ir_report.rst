@@ -275,8 +275,9 @@ every drop figure equal the grade's of run 029 to the digits shown.
 Release 1.6 lays the three hand-offs out again from their fixed RTL, with
 the grid, feed points and bump arrays of their releases (SEQX Sequence
 Execution Engine, section 16). The tables below come from their sign-off
-runs, run 051, in the same way as those of sections 2 to 4, and the limit
-and the level shares are the same.
+runs, run 051 for the 1.0 GHz hand-off and the grade and run 053 for the
+derivative's final layout, in the same way as those of sections 2 to 4, and
+the limit and the level shares are the same.
 
 11.1 The 1.0 GHz hand-off ``seqx-rev2``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

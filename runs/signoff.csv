@@ -173,16 +173,16 @@ seqx_portrait-rev2,bench_latency_cycles,8
 seqx_portrait-rev2,bench_literal_bytes_per_cycle,32
 seqx_portrait-rev2,bench_sustained_end_ns,12659.5
 seqx_portrait-rev2,bench_sustained_start_ns,9646.5
-seqx_portrait-rev2,cell_area_um2,7482.49
+seqx_portrait-rev2,cell_area_um2,7482.63
 seqx_portrait-rev2,core_area_um2,52410.1
 seqx_portrait-rev2,die_area_um2,54478.7
 seqx_portrait-rev2,excepted_endpoints,3122
 seqx_portrait-rev2,exceptions,47
-seqx_portrait-rev2,hold_slack_ns,0.003849
+seqx_portrait-rev2,hold_slack_ns,0.003004
 seqx_portrait-rev2,max_delays_ns,31
 seqx_portrait-rev2,period_ns,1
-seqx_portrait-rev2,power_mw,59.8781
-seqx_portrait-rev2,setup_slack_ns,0.09229
+seqx_portrait-rev2,power_mw,59.9419
+seqx_portrait-rev2,setup_slack_ns,0.067466
 seqx_portrait-rev2,synth_cells,39876
 seqx_portrait-rev2,timed_endpoints,66515
-seqx_portrait-rev2,wire_length_um,815716
+seqx_portrait-rev2,wire_length_um,815212
