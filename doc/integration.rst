@@ -290,8 +290,8 @@ when any of the following does not hold:
 * no obstruction covers a pin of its own layer;
 * no M7 shape lies in a reserved band, and the layout's M7 blockages are
   exactly the bands of section 4;
-* at SS and FF, in each mode, the setup and hold slack at a sample of input
-  ports and the clock-to-output at a sample of output ports agree within 2 ps
+* at SS and FF, in each mode, the setup and hold slack at every data input
+  port and the clock-to-output at every data output port agree within 2 ps
   between the timing model, read by a second timer through a wrapper netlist,
   and the final database with its parasitics, under the same clocks,
   uncertainty, derates, loads and zero port delays;
@@ -299,9 +299,14 @@ when any of the following does not hold:
   the final database with its parasitics as the block's own constraints,
   within 2 ps.
 
-The sample holds one or two ports of every interface and of both scan clocks.
-Run 021 records the check and the inputs that it was seen to fail on, and
-runs 015 and 026 its pass on the release builds of 1.0 and ECO 1.
+The data ports are the netlist's 1,008 ports less the clocks, resets,
+``scan_en`` and ``test_mode``; the APB ports and chain 15's scan ports are
+timed on ``apb_pclk``, the TAP's on ``tck`` and the rest on ``clk``. Up to
+release 1.5 the check compared a sample of one or two ports of every
+interface and of both scan clocks. Run 021 records the check and the inputs
+that it was seen to fail on, runs 015 and 026 its pass on the release builds
+of 1.0 and ECO 1, and run 053 its results at every port on the layouts of
+release 1.6.
 
 -----------------------------
 11. Speed grade ``seqx_1g2``
@@ -640,9 +645,9 @@ no bracket of 200 agreed on the released functions in the simulator.
 layout of its block from the fixed RTL, in the same place: outline, ports,
 pins, pin order, bump phase, feed points and M7 bands are those of the
 block it replaces, as the sign-off command's frozen check holds against the
-1.0 GHz block's and the derivative's layouts (run 051), while placement,
-clock tree, scan chains and routes are new. A chip that takes release 1.6
-replaces the items below.
+1.0 GHz block's and the derivative's layouts (runs 051 and 053), while
+placement, clock tree, scan chains and routes are new. A chip that takes
+release 1.6 replaces the items below.
 
 =========================  ==================================================
 Item                       Change
@@ -679,6 +684,15 @@ The hand-off rests on the points below.
   corner their delays are derated by 10% early and late and their setup
   checks by 10% late, while their hold checks carry the view's 50 ps with no
   derate on the check (SEQX Sequence Execution Engine, section 9.2).
+* The timing models leave out the arcs that time a full or half adder's SN
+  output from its own CON output (``FAx1``, ``HAxp5``), so a port whose worst
+  path runs through one reads better in the model than on the layout. The
+  views check finds it: in the derivative ``seqx_portrait-rev2`` the setup
+  arc of ``m_axis_tready`` is 7.3 ps (SS) and 4.1 ps (FF) too small in every
+  mode, and its views fail their check there (run 053). A chip that times
+  that derivative against its models must take those picoseconds off the
+  input's budget. At every other port of the three release 1.6 hand-offs
+  model and layout agree within 2 ps.
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   so they may be tighter than the block on such paths. The block's only
   exceptions are the bounded crossings and reset paths of SEQX Sequence

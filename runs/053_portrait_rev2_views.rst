@@ -156,7 +156,10 @@ not stand in. The derivative's views check stays failed; its views are not
 handed off as checked.
 
 The same all-port check passed on ``seqx-rev2`` and ``seqx_1g2-rev2`` in all
-three modes at both corners (``VIEWS PASS``), in about 75 s each.
+three modes at both corners (``VIEWS PASS``), in about 75 s each. Its port
+list was seen to fail as it must: ``scripts/view_ports.py`` stopped with
+exit 1 on a clock pattern that matched no port, and the check ended in
+``VIEWS FAIL`` on a port given without its clock and on an empty list.
 
 6. Not run
 ==========
