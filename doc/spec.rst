@@ -1827,10 +1827,14 @@ derivative's flow keeps release 1.3's settings but for those that
 same M2 and M3 adjustment, for one track of overflow at the mouth of its
 east column's pin channel, and a repair on the routed database that reads
 the constraints again on the extracted parasitics, so that the port budgets
-name the reference clock pin that sign-off picks. The grade's flow, through
-``flow/seqx_1g2_rev2/settings.tcl``, puts a buffer of its own before each
-scan_out port once the tree stage has stitched the chains again, since a
-chain's last flop drove its port and a gate of the output stage on one net.
+name the reference clock pin that sign-off picks, and a buffer of its own
+before each scan_out port, since chain 15's last flop drove
+``scan_out[15]`` and ``apb_pready``'s output stage on one net, which left
+the timing model's late ``apb_pready`` arc at ``scan_out[15]``'s largest
+load. The grade's flow, through ``flow/seqx_1g2_rev2/settings.tcl``, puts
+the same buffers before its scan_out ports once the tree stage has stitched
+the chains again, since a chain's last flop drove its port and a gate of
+the output stage on one net.
 Releases 1.0 to 1.5 are rebuilt as released from commit
 22db23e. Their targets stay in the Makefile, where they build the earlier
 layouts under the constraints of section 16.3, as the frozen checks'
