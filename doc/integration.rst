@@ -258,7 +258,8 @@ View                        Content and use
                             power pins on M8 and M9, and the obstructions of section 4.
 ``seqx_MODE_CORNER.lib``    Timing models of the modes ``func``, ``shift`` and ``bist``
                             at SS (0.63 V, 100 C) and FF, each written in a session of
-                            its own from the mode's constraints without driving cells.
+                            its own from the mode's constraints without driving cells,
+                            with the adders' arcs folded as section 14 states.
 ``seqx.v``                  The final netlist with the scan chains stitched, for
                             gate-level simulation and flat timing.
 ``seqx.spef``               Parasitics of the final layout, for flat timing
@@ -305,8 +306,8 @@ timed on ``apb_pclk``, the TAP's on ``tck`` and the rest on ``clk``. Up to
 release 1.5 the check compared a sample of one or two ports of every
 interface and of both scan clocks. Run 021 records the check and the inputs
 that it was seen to fail on, runs 015 and 026 its pass on the release builds
-of 1.0 and ECO 1, and run 053 its results at every port on the layouts of
-release 1.6.
+of 1.0 and ECO 1, and runs 053 and 055 its results at every port on the
+layouts of release 1.6.
 
 -----------------------------
 11. Speed grade ``seqx_1g2``
@@ -684,15 +685,13 @@ The hand-off rests on the points below.
   corner their delays are derated by 10% early and late and their setup
   checks by 10% late, while their hold checks carry the view's 50 ps with no
   derate on the check (SEQX Sequence Execution Engine, section 9.2).
-* The timing models leave out the arcs that time a full or half adder's SN
-  output from its own CON output (``FAx1``, ``HAxp5``), so a port whose worst
-  path runs through one reads better in the model than on the layout. The
-  views check finds it: in the derivative ``seqx_portrait-rev2`` the setup
-  arc of ``m_axis_tready`` is 7.3 ps (SS) and 4.1 ps (FF) too small in every
-  mode, and its views fail their check there (run 053). A chip that times
-  that derivative against its models must take those picoseconds off the
-  input's budget. At every other port of the three release 1.6 hand-offs
-  model and layout agree within 2 ps.
+* The timing models are written with the late delay of the arc from a full
+  or half adder's CON output to its SN output (``FAx1``, ``HAxp5``) folded
+  into the arcs from the adder's inputs, because the model writer leaves
+  out arcs between two outputs of a cell. Without it the derivative's
+  ``m_axis_tready`` setup arc was 7.3 ps too small (run 053). With it model
+  and layout agree within 2 ps at every data port of the three release 1.6
+  hand-offs, early and late (run 055).
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   so they may be tighter than the block on such paths. The block's only
   exceptions are the bounded crossings and reset paths of SEQX Sequence

@@ -152,8 +152,8 @@ The model writer has no option that changes it, and the flow does not keep
 the adders off the port paths. OpenSTA's ``write_timing_model`` (sta 3.1.0),
 run on the same netlist, parasitics and func constraints at SS, gave a
 model that the check found 8 to 44 ps off at every sample port, so it does
-not stand in. The derivative's views check stays failed; its views are not
-handed off as checked.
+not stand in. The derivative's views check failed on these views; run 055
+writes them again with the adders' arcs folded.
 
 The same all-port check passed on ``seqx-rev2`` and ``seqx_1g2-rev2`` in all
 three modes at both corners (``VIEWS PASS``), in about 75 s each. Its port
