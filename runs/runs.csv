@@ -49,3 +49,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 053,5ef05aa,layout and whole sign-off of seqx_portrait-rev2 with a buffer before each scan_out port (6_final; SIGNOFF PASS; --record),+67.5 (sign-off) / +63.91 (flow),0,+3.0 (sign-off) / +2.37 (flow),0,0,7483,49134,own checks and equivalence pass; views agree at apb_pready and fail at m_axis_tready alone (setup slack 882.1 ps in the model against 874.8 ps on the layout at SS) since the model writer leaves out the adders' SN-from-CON arcs; seqx-rev2 and seqx_1g2-rev2 pass the views check at all 1008 ports (run 053)
 054,8393b60,DRC of seqx_1g2-rev2 and seqx_portrait-rev2 on draws 1 to 4 (layouts of runs 050 and 053),,,,,0,,,eight draws of 114 windows each pass with no judged marker; 60399 to 63384 (grade) and 67821 to 73092 (derivative) markers in the classes that stock blocks break too (run 054)
 055,5e2fed9,hand-off views of seqx-rev2 seqx_1g2-rev2 and seqx_portrait-rev2 written again with the adders' SN-from-CON arcs folded (views and their check),,,,,,,,VIEWS PASS on all three at all 1008 data ports in func shift and bist at SS and FF; largest model-layout difference 1.9 / 0.5 / 0.5 ps (run 055)
+056,e03a2b1,sign-off with --release of seqx-rev2 and seqx_1g2-rev2 (whole; layouts of run 050),,,,,0,,,SIGNOFF PASS with 30 checks each including the record comparison; the derivative's --release run had not ended when recorded (run 056)
