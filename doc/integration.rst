@@ -18,9 +18,9 @@ Sequence Execution Engine, section 16). Its outline, ports, pins and pin
 order are those of release 1.0, and so are the ports' timing budgets, while
 placement, clock tree, scan chains and routes are new (section 13.5). The
 1.2 GHz grade is handed off as ``seqx_1g2-rev2`` and the derivative as
-``seqx_portrait-rev2`` in the same way. The sign-off status of every build,
-and whether release 1.6 is made, is stated in the README; until it is, the
-released hand-offs are those of release 1.5 with errata 13.3 and 13.4.
+``seqx_portrait-rev2`` in the same way. Release 1.6 is commit 242db43
+(SEQX Release Notes, section 1); the sign-off status of every build is
+stated in the README. Errata 13.3 and 13.4 hold for releases 1.0 to 1.5.
 
 ----------------------
 2. Bump phase and load

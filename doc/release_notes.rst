@@ -7,7 +7,87 @@ decompressor. Each release of the block is a commit of this repository. The
 releases are given newest first, with the runs in ``runs/`` that recorded
 them.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is commit 242db43. ``make release`` from a clean clone of it,
+beside the locked limits, built the three hand-offs ``seqx-rev2``,
+``seqx_1g2-rev2`` and ``seqx_portrait-rev2`` from their patched RTL to GDS,
+and release 1.0 and the derivative of release 1.3 as the frozen checks'
+references, and ended in ``SIGNOFF PASS`` under the release bars for all
+three hand-offs in the modes func, shift and bist (30 checks each, the
+recorded figures compared). Every project check passed on the three final
+layouts, their final netlists were proved equal to their patched RTL, and
+their hand-off views passed the views check at all 1,008 data ports in
+every mode at SS and FF (run 057, 147 minutes). The three final DEFs equal
+those of runs 050 and 053 byte for byte (sha256 5474eaeb, 9baf1f18 and
+fc169108). Later commits add records and documents only.
+
+Release 1.6 mends three faults of release 1.5, two in the RTL and one in
+the constraints, and lays each hand-off out again from its RTL (SEQX
+Sequence Execution Engine, section 16):
+
+* a frame whose unused literals exceed the literal buffer hung the engine
+  until ``rst_n``; it now ends with LIT_OVERRUN whatever the surplus
+  (erratum 13.3 of the integration notes);
+* status snapshots came every 6 ``apb_pclk`` cycles, so that no bracketed
+  read of several registers was coherent; they now come 16 cycles apart
+  (erratum 13.4);
+* the macros' setup checks lacked their 10% late derate in the mode files
+  of the 1.0 GHz block and the grade; every mode file carries it.
+
+The run ``lit_overrun`` hangs on the released functions of the 1.0 GHz
+block and of the grade and passes on the fixed ones, and ``snapshot_bracket``
+finds a coherent bracket in none of 400 on the released functions and in
+121 and 67 of 200 on the fixed ones (run 049). Each hand-off also carries
+the BIST stop fix of ECO 2 and ECO 3 (review finding E1) in its RTL, so
+erratum 13.1 does not apply. ``seqx-rev2``, ``seqx_1g2-rev2`` and
+``seqx_portrait-rev2`` replace ``seqx-eco3``, ``seqx_1g2-eco3`` and
+``seqx_portrait-eco2``: outline, ports, pins, pin order, bump phase, feed
+points and M7 bands are those of the blocks they replace, and every layer,
+the netlist, its scan chains, the SPEF, the Liberty views and the SDC are
+new (integration notes, section 13.5). The hand-off timing models are
+written with each full and half adder's SN-from-CON arc folded into its
+input arcs, since the layout tool's model writer leaves out arcs between
+two outputs of a cell (run 055), and the views check compares every data
+port from this release on.
+
+1.1 Targets and results
+-----------------------
+
+The table compares each target of the specification with the result of
+each hand-off in ``make release`` at commit 242db43 (run 057). Setup,
+hold, power and drop are from the sign-off command's runs, the SLVT share,
+drop at 1.25 times and views from the project's own checks in the same
+run. Where the targets differ, the grade's and the derivative's are given
+after a slash.
+
+====================  ==========================  ====================  ====================  ======================
+Item                  Target                      ``seqx-rev2``         ``seqx_1g2-rev2``     ``seqx_portrait-rev2``
+====================  ==========================  ====================  ====================  ======================
+Core clock, setup     1.0 GHz / 1.2 GHz / 1.0     +84.4 ps in func and  +36.6 ps in func and  +67.5 ps in func and
+                      GHz at SS, 0.63 V, 100 C,   bist                  bist                  bist
+                      macros' setup derated 10%
+Hold                  SS and FF                   +27.8 ps SS, +10.5    +26.6 ps SS, +8.1 ps  +23.2 ps SS, +3.0 ps
+                                                  ps FF                 FF                    FF
+SLVT share            at most 32% of cells        1.83%                 8.13%                 3.13%
+Static IR drop        at most 3% per rail at      1.53% (VDD), 1.68%    1.26% (VDD), 1.62%    0.95% (VDD), 1.18%
+                      1.25 times peak power       (VSS) at 58.84 mW     (VSS) at 75.66 mW     (VSS) at 59.94 mW
+Placed cells          about 50,000                48,529                53,202                49,134 with 528
+                                                                                              spares
+Hand-off views        agree with the layout at    ``VIEWS PASS``,       ``VIEWS PASS``,       ``VIEWS PASS``,
+                      every data port             within 1.9 ps         within 0.5 ps         within 0.5 ps
+====================  ==========================  ====================  ====================  ======================
+
+Power and drop rest on the specification's macro estimates and the macros'
+typical-only views, so they are estimates. The DRC draws of seeds 0 to 4
+of the same layouts passed with no judged marker (runs 051, 052 and 054).
+
+No item stands in a pending list. Review findings H1 to H3 concern a
+128-bit derivative that no configuration builds; their rows in the design
+review stand open.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is commit 22db23e. ``make release`` from a clean clone of it,
@@ -52,7 +132,7 @@ of seeds 1 to 4 passed on both layouts (run 047). ``seqx-eco3`` and
 ``seqx_1g2-eco3`` replace ``seqx-eco1`` and ``seqx_1g2`` as hand-offs;
 releases 1.0 to 1.3 keep erratum 13.1 and stay buildable byte for byte.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is commit 522740e. ``make release`` from a clean clone of it,
@@ -93,7 +173,7 @@ At release 1.4 no item stood pending for any configuration, and the project
 keeps no pending list. The known limits of the sign-off as run are listed in
 the README.
 
-2.1 Errata
+3.1 Errata
 ----------
 
 Releases 1.0 to 1.3 (``seqx``, ``seqx-eco1``, ``seqx_1g2`` and
@@ -106,7 +186,7 @@ the MBIST instruction is loaded (integration notes, section 13). The
 layouts without spares cannot take the fix in metal and stay open for a
 change of their base layers.
 
-2.2 Targets and results
+3.2 Targets and results
 -----------------------
 
 The table compares each target of the specification with the measured
@@ -176,7 +256,7 @@ the standard cells of the final netlist that have a signal pin, and leaves
 out fill, tap and decap cells by their LEF class and pins (run 023). The
 mutant draws of seeds 1 and 2 of ECO 1 and the grade are in run 031.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit ae63d3d. ``make release`` from a clean clone of it,
@@ -208,7 +288,7 @@ flops on the chains (P3). It was closed in six steps, each for a cause read
 in the reports (run 034), and signed off at +86.7 ps of setup and +9.9 ps of
 hold slack, 59.44 mW and 0.96% of static drop at peak (run 035).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 52af0f0 (run 032), which signed off the 1.2 GHz grade
@@ -229,7 +309,7 @@ halves the M5 pitch over the cells for the rails' share of the drop (G5).
 Paths were planned at placement (run 027), closed step by step (run 028) and
 signed off at +47.7 ps of setup and +9.1 ps of hold slack (run 029).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 03fd345 (run 026), which signed off ECO 1
@@ -244,7 +324,7 @@ Release 1.1's own checks of ECO 1 read the clock report of the 1.0 layout,
 through an exported default (run 029). Run again on ECO 1's layout, the
 report passes with the same figures.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 2d30064 (run 015). Its figures equal ECO 1's but for

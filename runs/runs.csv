@@ -50,3 +50,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 054,8393b60,DRC of seqx_1g2-rev2 and seqx_portrait-rev2 on draws 1 to 4 (layouts of runs 050 and 053),,,,,0,,,eight draws of 114 windows each pass with no judged marker; 60399 to 63384 (grade) and 67821 to 73092 (derivative) markers in the classes that stock blocks break too (run 054)
 055,5e2fed9,hand-off views of seqx-rev2 seqx_1g2-rev2 and seqx_portrait-rev2 written again with the adders' SN-from-CON arcs folded (views and their check),,,,,,,,VIEWS PASS on all three at all 1008 data ports in func shift and bist at SS and FF; largest model-layout difference 1.9 / 0.5 / 0.5 ps (run 055)
 056,e03a2b1,sign-off with --release of seqx-rev2 and seqx_1g2-rev2 (whole; layouts of run 050),,,,,0,,,SIGNOFF PASS with 30 checks each including the record comparison; the derivative's --release run had not ended when recorded (run 056)
+057,242db43,make release: seqx-rev2 seqx_1g2-rev2 and seqx_portrait-rev2 from a clean clone to GDS with the sign-off command's release bars (6_final; release: PASS),+84.4 / +36.6 / +67.5 (sign-off),0,+10.5 / +8.1 / +3.0 (sign-off at FF),0,0,,48529 / 53202 / 49134,SIGNOFF PASS with 30 checks on each; own checks equivalence and VIEWS PASS on each; final DEFs equal to runs 050 and 053 (run 057)
